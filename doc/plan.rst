@@ -1,0 +1,327 @@
+Lutetium-VTU design plan
+========================
+
+Lutetium-VTU classifies VLAN tags on ingress and translates them on egress
+for a 24-port GbE and 4-port 10GbE carrier Ethernet switch, in IHP SG13G2
+at 125 MHz. An algorithmic classifier takes the place of a TCAM. A
+three-level decision tree selects a bucket, four rule lanes hold one rule
+each per bucket and are compared in parallel, and a small flop-based spill
+TCAM holds the rules that would otherwise be copied across cuts. Each
+direction has its own pipeline, which accepts one key in every cycle and
+returns its action exactly 11 cycles later. That gives 125 M lookups/s per
+direction against the switch's worst case of 95.2 Mpps.
+
+What is seen at the ports and registers is specified in the Lutetium-VTU
+interface. This plan gives the units, the pipeline, the command path, the
+clocks and resets, and the floorplan.
+
+Units
+-----
+
+The design is one level, ``vtu``, synthesized, placed and routed flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Function
+   * - ``vtu``
+     - top
+     - ports, reset synchronizers, command router, egress command stages
+   * - ``vtu_ahb``
+     - ``u_ahb``
+     - AHB-Lite slave, address decode, ``STATUS``, response epoch (hclk)
+   * - ``vtu_cdc_fifo``
+     - ``u_cmd_fifo``, ``u_rsp_fifo``
+     - asynchronous queues of four: commands into core_clk, read responses into hclk
+   * - ``vtu_pipe``
+     - ``u_ig``, ``u_eg``
+     - one lookup pipeline
+   * - ``vtu_keynorm``
+     - 1 per pipe
+     - TPID registers, tag classification, key assembly (S1, S2)
+   * - ``vtu_cutwalk``
+     - 1 per pipe
+     - root and level-2 nodes in flops, level-3 SRAM, bucket index (S3 to S6)
+   * - ``vtu_cutfield``
+     - 6 per pipe
+     - one field of up to 6 bits at a programmable bit offset
+   * - ``vtu_bucket``
+     - 1 per pipe
+     - four lane SRAMs, profiles, byte selection, masked compares, pair winners (S6 to S8)
+   * - ``vtu_spill``
+     - 1 per pipe
+     - ``SPILL_ENTRIES`` ternary entries and their priority select (S3, S4)
+   * - ``vtu_resolve``
+     - 1 per pipe
+     - final priority, ``CTRL``, action SRAM, PCP remap, output registers (S9 to S11)
+   * - ``vtu_tcmd``
+     - 1 per pipe
+     - staging buffer; places table commands into empty key slots
+   * - ``vtu_sram512x64``
+     - 6 per pipe
+     - wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - ``vtu_clkgate``
+     - many
+     - wrapper of ``sg13g2_slgcp_1``
+   * - ``vtu_sync``, ``vtu_rst_sync``
+     - few
+     - two-flop synchronizer, reset synchronizer
+
+``SPILL_ENTRIES`` is a parameter of ``vtu`` and ``vtu_pipe``, 16 by
+default and accepted from 4 to 20. Throughput does not depend on it.
+
+Pipeline
+--------
+
+A key on the pins in cycle ``t`` gives its action on the pins in cycle
+``t+11``. Stages are named by the register at their end. A table that
+lookups read in stage ``Sk`` is read by the logic between the ``S(k-1)``
+and ``Sk`` registers. An SRAM samples its address at the end of the stage
+that computes it, and its read data go straight into capture flops at the
+end of the next stage, with no logic between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Tables read
+     - Registered at the end
+   * - S1
+     - capture the parser fields
+     -
+     - raw fields
+   * - S2
+     - TPID match, tag format, key assembly
+     - TPID
+     - key, one copy each for the cut walker, the spill table and byte select
+   * - S3
+     - root cut, level-2 node read; spill compare
+     - ROOT, L2, SPILL value, mask and valid
+     - level-2 node; spill hit vector
+   * - S4
+     - level-2 cut and base add; spill priority select
+     - SPILL priority and pointer
+     - level-3 address (sampled by the SRAM); spill winner
+   * - S5
+     - level-3 SRAM read
+     - L3
+     - level-3 word in capture flops
+   * - S6
+     - node or leaf decode, third cut
+     -
+     - bucket address (sampled by the four lane SRAMs); profile number
+   * - S7
+     - lane SRAM reads; key byte select
+     - LANE 0 to 3, PROFILE
+     - four lane words in capture flops; rule key
+   * - S8
+     - masked compares, best of each lane pair
+     -
+     - two lane-pair winners
+   * - S9
+     - final priority with the spill winner
+     - CTRL
+     - action address (sampled by the action SRAM)
+   * - S10
+     - action SRAM read
+     - ACTION
+     - action word in capture flops
+   * - S11
+     - PCP remap, output fields
+     - PCP
+     - output registers
+
+The key travels with its slot from S2 to S7, and the old PCP (outer TCI
+bits 15:13) to S11. The spill winner travels from S4 to S9.
+
+The slow-corner clock-to-output of the SRAM is 6.4 to 6.7 ns, so its read
+data leave about 0.5 ns of an 8.0 ns cycle after uncertainty, derate and
+setup. Hold into the SRAM is large (0.85 to 1.38 ns on ``A_ADDR`` at the
+slow corner), so the SRAM clock pins are on their own branch of the tree,
+planned 1.0 ns ahead of the registers.
+
+Command path
+------------
+
+Staging and commands
+~~~~~~~~~~~~~~~~~~~~
+
+``vtu_ahb`` decodes every transfer against the address map. An access to
+a core register is pushed into ``u_cmd_fifo`` as one 48-bit command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - write data
+   * - 44:32
+     - word address, ``haddr[14:2]``
+   * - 45
+     - write
+   * - 46
+     - direction, ``haddr[15]``
+   * - 47
+     - epoch
+
+The core side of the queue is read by the command router in ``vtu``,
+which hands the command at its head to the pipeline of its direction. The
+egress pipeline lies in the east half of the die, so its commands and
+responses pass two register stages each way. A pipeline never receives a
+command while it holds one. A read's 32-bit data return with the command's
+epoch and are pushed into ``u_rsp_fifo`` as a 33-bit response.
+
+``vtu_tcmd`` holds the command. A write of a staged word goes into the
+staging buffer at once and completes. Any other command waits for a cycle
+in which ``key_valid`` is low on the pins, and then enters S1 as a token
+in that empty slot. The token moves down a shift register beside the
+stages, and at the stage of its table it drives that table's write strobe
+or read select, with the address and data that ``vtu_tcmd`` holds. Reads
+of flop tables are taken at that stage. Reads of an SRAM table are taken
+from its capture flops one stage later. ``vtu_tcmd`` then reports the
+command done, with its read data, and takes the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Stage of the command
+   * - TPID
+     - S2
+   * - ROOT, L2, SPILL
+     - S3
+   * - L3
+     - S4 (address), data from the capture flops in S6
+   * - LANE 0 to 3
+     - S6 (address), data from the capture flops in S8
+   * - PROFILE
+     - S7
+   * - CTRL
+     - S9
+   * - ACTION
+     - S9 (address), data from the capture flops in S11
+   * - PCP
+     - S11
+
+A slot carries either a key or a command, so an SRAM sees at most one
+access in each cycle and the table's single port is enough.
+
+When the core domain sees an AHB reset, the router empties the command
+queue, the egress stages and every command that waits for a slot are
+discarded, and the staging buffers are cleared. A token already in a
+pipeline completes.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``core_clk`` (8.0 ns) clocks the pipelines, the tables and the command side
+of the queues. ``hclk`` (10.0 ns) clocks the AHB slave and the response side
+of the queues. The clocks are asynchronous. Crossings use Gray-coded
+pointers of three bits through two-flop synchronizers. The storage of each
+queue is written in the source domain and read through a mux that only the
+synchronized pointer selects. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of 8.0 ns with
+``set_false_path -hold``. No clock groups are used.
+
+Clock gates (``vtu_clkgate``, test enable on ``scan_en``) stop the
+table-write path (staging registers, queue storage, each flop table row by
+its write strobe) and idle pipeline stages (stage registers by the slot's
+valid bit, SRAM capture flops by the read enable of the cycle before).
+Every gate is open while its domain's synchronous reset is asserted, so
+that the reset reaches the registers behind it.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Made from
+     - Clock
+     - Used by
+   * - ``core_arst_n``
+     - ``core_rst_n`` through ``vtu_rst_sync``
+     - core_clk
+     - action output registers (asynchronous reset)
+   * - ``core_srst_n``
+     - ``core_arst_n`` through ``vtu_sync``
+     - core_clk
+     - every other core register (synchronous reset)
+   * - ``ahb_rst_core``
+     - ``hresetn`` through ``vtu_rst_sync`` and ``vtu_sync``
+     - core_clk
+     - command router, ``vtu_tcmd`` (discard and clear)
+   * - ``hresetn``
+     - pin
+     - hclk
+     - AHB address-phase capture and response logic (asynchronous reset)
+   * - ``ahb_srst_n``
+     - ``hresetn`` in one register
+     - hclk
+     - the rest of the AHB domain (synchronous reset)
+   * - ``core_rst_ahb``
+     - ``core_rst_n`` through ``vtu_rst_sync`` and ``vtu_sync``
+     - hclk
+     - AHB slave (ERROR responses), ``STATUS``, response queue flush
+   * - ``both_rst_core_n``, ``both_rst_ahb_n``
+     - ``core_rst_n | hresetn`` through ``vtu_rst_sync`` in each domain
+     - both
+     - queue pointers, their synchronizers, and the epoch (asynchronous reset)
+
+The core domain is reset synchronously, apart from the output registers.
+An asynchronous assertion could otherwise reach a register that feeds an
+SRAM's write enable, address or data, or a queue pointer's increment,
+before it reaches the register behind it, and a half-reset command could
+then write a wrong word. The output registers keep their asynchronous
+reset, so that the action outputs go low as soon as ``core_rst_n`` falls.
+
+A reset of one domain alone never moves a queue pointer, since both
+pointers are cleared only by the combined reset, which asserts in both
+domains at once. A pointer changes otherwise only by one Gray step. After
+a reset of either domain, the reader of each queue steps its pointer up to
+the synchronized write pointer, one entry a cycle, and so discards what
+was queued. It does so while its own domain or the writer's domain is in
+reset, as it sees them. The AHB slave queues its first command no earlier
+than eight ``hclk`` cycles after ``hresetn`` rises, by which time the core
+side has stopped discarding.
+
+Each domain learns of the other's reset through a reset synchronizer in
+its own clock, which asserts at once, followed by a two-flop synchronizer.
+Running logic uses only the second one's output, for assertion as well as
+release.
+
+The epoch bit of the AHB domain toggles at every release of ``hresetn`` and
+is cleared by the combined reset. It goes with every command and returns
+with its response. A response whose epoch differs from the current one is
+dropped.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - ``core_clk`` 8.0 ns, ``hclk`` 10.0 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - both 40 ns (25 MHz), driven by the tester
+
+Scan is full scan on 16 chains, each of one clock domain. The hclk domain
+takes chain 15 and the 15 core chains are balanced. With ``scan_mode``
+high the reset synchronizers are bypassed from the reset pins. No chain
+ends on a synchronizer's first stage. The scan ports stand in the RTL with
+``scan_out`` tied low, and the flow replaces flops after the floorplan and
+stitches chains by location after the first global placement.
