@@ -325,3 +325,84 @@ high the reset synchronizers are bypassed from the reset pins. No chain
 ends on a synchronizer's first stage. The scan ports stand in the RTL with
 ``scan_out`` tied low, and the flow replaces flops after the floorplan and
 stitches chains by location after the first global placement.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.6:1 with the long edge south, at 56%
+utilization, counted as standard-cell and SRAM area over core area. The
+standard-cell area is taken from the scan-replaced netlist, in which every
+flop is counted as its scan twin, because scan replacement adds about
+14.5 um2 to each of about 21,600 flops. The floorplan script computes the
+outline from the netlist, and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - SRAM area
+     - 12 x 191.34 x 784.48 um = 1.80 mm2
+   * - core area
+     - (standard-cell area + SRAM area) / 0.56
+   * - core width, height
+     - sqrt(1.6 x core area), width / 1.6
+
+SRAM band
+~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, and only Metal5 (horizontal) may carry
+signals over them, so no vertical route can cross one. They stand in a
+band along the north edge, rotated so that their pin edge is vertical, in
+facing pairs around a logic channel that opens south into the main logic.
+A rotated SRAM is 191.34 um wide and 784.48 um tall, so the band is
+785 um tall. Each half of the die holds one pipeline, ingress in the west
+half and egress mirrored in the east half. From the half's outer edge
+inward the pairs are (lane 0, lane 1), (level 3, action) and (lane 2,
+lane 3). A channel holds the SRAMs' capture flops, input drivers, tie cells
+and hold delay cells, and for lane pairs the masked compares and the pair
+winner.
+
+Main band
+~~~~~~~~~
+
+Below the SRAM band the main logic band holds the normalizer and spill
+TCAM near the key pins, the cut walker under the tree channel, and the
+resolver and output registers near the action pins. The AHB slave and the
+queues sit at the west edge. The channels hold little logic, so the main
+band carries almost all cells and is sized for its padded density, not for
+the core average.
+
+Pins
+~~~~
+
+Both key buses and both action buses are on the south edge, each in its
+bit order from west to east. The ingress key and action buses are in the
+west half and the egress ones in the east half. Within a direction the
+order is ``key_valid``, ``key_port``, ``key_da``, ``key_sa``,
+``key_outer``, ``key_inner``, ``key_etype``, then ``act_valid``,
+``act_hit``, ``act_op``, ``act_tpid``, ``act_outer_tci``,
+``act_inner_tci``, ``act_pcp``, ``act_ptr``, with bit 0 of each bus
+westmost. That is 492 pins on the south edge. The AHB, clock, reset and
+scan pins (128) are on the west edge.
+
+Manufacturing rules
+~~~~~~~~~~~~~~~~~~~
+
+Three rules from product qualification are applied by the scripts under
+``rules/`` from the installed kit, and only tighten it:
+
+- Clock nets from the root through the last buffer level route on Metal4
+  and Metal5 only.
+- Cells with five or more signal pins, scan flops included, keep one empty
+  site on each side at every placement and legalization.
+- Every fourth Metal5 track across the block is a routing blockage to the
+  block. A reserved track is clear when no block shape on Metal5 lies
+  within 0.31 um of its centre (the chip's minimum-width wire plus
+  minimum spacing).
+
+A post-route rules report shows clock-trunk wire by layer, any block shape
+on a reserved track, and the padding of every listed instance.
