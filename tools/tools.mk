@@ -18,3 +18,6 @@ SIM_CMD        = $(SIM) sim --threads $(SIM_THREADS)
 EQUIV         := eqcheck
 EQUIV_THREADS := 4
 EQUIV_CMD      = $(EQUIV) --threads $(EQUIV_THREADS)
+
+# synthesis log lines with cells, area and the estimated slack
+SYNTH_SUMMARY  = grep -E '\[FLOW-04[0-2]\]'
