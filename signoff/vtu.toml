@@ -1,0 +1,72 @@
+include = "signoff/vtu.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/layout/vtu_final"
+
+[files]
+synth = "build/synth/vtu.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vtu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vtu_shift.sdc"]
+
+# The bus reset is released on an hclk edge, so it takes the budget of the other AHB inputs.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first placement"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "hresetn"]
+reason = "with scan_mode high the reset synchronizers are bypassed, so the reset pins drive the registers of both domains directly"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "asynchronous core reset into the reset synchronizers of both domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_ahb_rst_core_rst.*", "u_both_rst_core.*"]
+reason = "the bus reset into the core_clk reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.wptr_q", "u_cmd_fifo.rptr_q", "u_rsp_fifo.wptr_q", "u_rsp_fifo.rptr_q"]
+reason = "Gray queue pointers, one bit changes at a time, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.g_entry*.data_q"]
+gated_by = ["u_cmd_fifo.u_wptr_sync.stage2_q"]
+reason = "command queue entries are read through a mux that the read pointer selects, and the read pointer advances only up to the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rsp_fifo.g_entry*.data_q"]
+gated_by = ["u_rsp_fifo.u_wptr_sync.stage2_q"]
+reason = "response queue entries are read through a mux that the read pointer selects, and the read pointer advances only up to the synchronized write pointer"
+
+[power]
+workload = "test=workload"
