@@ -1,0 +1,24 @@
+module vtu_rst_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // scan test drives the reset straight from the pin
+  assign rst_sync_n = scan_mode ? rst_n : stage2_q;
+
+endmodule
