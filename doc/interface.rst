@@ -320,8 +320,10 @@ Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
 A key sampled at rising edge ``t`` of ``core_clk`` gives its action on the
-outputs after edge ``t+11``, so that the action is sampled by the
-neighbour at edge ``t+12``. Every key gives exactly one action, in order,
+outputs after edge ``t+10``, so that the neighbour samples the action at
+edge ``t+11``. Counted from the cycle in which the key is on the pins to
+the cycle in which its action is, the latency is 11 cycles. Every key gives
+exactly one action, in order,
 at one action per cycle. In a cycle with no action, ``act_valid`` and every
 other action output are zero. The latency is 11 cycles in every case, also
 for keys that meet a table command.
@@ -441,8 +443,11 @@ Table commands
 Every access to a register of the ``core_clk`` domain (all but
 ``STATUS``) becomes a command that crosses into the core domain through a
 queue of four. A write is posted: it completes on the bus with OKAY in its
-first data-phase cycle unless the queue is full, in which case wait states
-are inserted until there is room. A read inserts wait states until its data
+first data-phase cycle unless the path into the core is full, in which case
+wait states are inserted until there is room. While the pipelines take no
+commands, seven posted writes complete at once (one in the slave's command
+register, four in the queue, one in the command router and one waiting in
+a pipeline), and the eighth waits. A read inserts wait states until its data
 return. A write to a staged word does not wait for a lookup slot.
 
 A commit, a write of a narrow register and every read is carried out in a
