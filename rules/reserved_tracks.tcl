@@ -9,7 +9,8 @@ set ::reserved_m5_clearance 0.31
 
 # The obstruction stands for the chip's minimum-width wire (0.20 um). The router keeps the
 # layer's minimum spacing (0.21 um) from it, which makes up the 0.31 um clearance and still
-# leaves the neighbouring tracks (0.42 um away) free for the block.
+# leaves the neighbouring tracks (0.42 um away) free for the block. An obstruction as wide
+# as the whole clearance would close those neighbours too, three Metal5 tracks in four.
 set ::reserved_m5_blockage_width 0.20
 
 proc reserved_m5_tracks {} {
