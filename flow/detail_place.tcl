@@ -20,6 +20,8 @@ improve_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+report_wns -digits 3
+report_tns -digits 3
 report_clock_slack dplace
 report_utilization dplace
 

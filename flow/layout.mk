@@ -1,6 +1,6 @@
 # Each layout stage is a script that reads the database of the stage before and writes its
 # own, as .odb and .def, in LAYOUT_DIR. A stage script finds its files in the environment:
-# LAYOUT_IN, LAYOUT_OUT, LAYOUT_DIR, LAYOUT_NETLIST and LAYOUT_SDC.
+# LAYOUT_IN, LAYOUT_OUT, LAYOUT_DIR, LAYOUT_NETLIST, LAYOUT_SDC and LAYOUT_THREADS.
 LAYOUT_DIR     ?= build/layout
 LAYOUT_NETLIST ?= build/synth/vtu.v
 LAYOUT_SDC     ?= constraints/vtu_func.sdc
@@ -28,7 +28,7 @@ define layout_stage
 	@echo "layout: $(notdir $(3))"
 	@start=$$(date +%s); \
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_IN=$(2) LAYOUT_OUT=$(3) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
-	LAYOUT_SDC=$(LAYOUT_SDC) $(PNR_CMD) $(1) < /dev/null > $(LAYOUT_DIR)/logs/$(basename $(notdir $(3))).log 2>&1 \
+	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) $(PNR_CMD) $(1) < /dev/null > $(LAYOUT_DIR)/logs/$(basename $(notdir $(3))).log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/logs/$(basename $(notdir $(3))).log; exit 1; }; \
 	test -f $(3) || { echo "layout: $(1) wrote no $(3)"; exit 1; }; \
 	echo "layout: $(notdir $(3)) took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/logs/times.txt

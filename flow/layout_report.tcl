@@ -17,16 +17,18 @@ proc sram_band_bottom {} {
     return $bottom
 }
 
-# cell area with padding over the core area below the SRAM band
+# cell area with padding over the core area below the SRAM band, counting every cell
+# until the cells are placed
 proc main_band_density {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set site [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
     set padded [padded_masters]
     set area 0.0
+    set bottom [sram_band_bottom]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} {
+        if {[$master isBlock] || ([$inst isPlaced] && [[$inst getBBox] yMin] >= $bottom)} {
             continue
         }
         set width [expr {double([$master getWidth]) / $dbu}]
@@ -36,7 +38,7 @@ proc main_band_density {} {
         set area [expr {$area + $width * [$master getHeight] / $dbu}]
     }
     set core [$block getCoreArea]
-    set band [expr {double([$core dx]) * ([sram_band_bottom] - [$core yMin]) / $dbu / $dbu}]
+    set band [expr {double([$core dx]) * ($bottom - [$core yMin]) / $dbu / $dbu}]
     return [expr {$area / $band}]
 }
 

@@ -1,5 +1,7 @@
 # Holds the placed design and the layout settings to the floorplan and scan targets of
 # the Lutetium-VTU design plan (Floorplan, and Clocks, resets and modes).
+# The utilization tolerance covers the tie cells, buffers and larger cells that placement
+# adds before the clock tree.
 set utilization_target 0.56
 set utilization_tolerance 0.02
 set signal_top_layer Metal5
