@@ -410,5 +410,100 @@ foreach channel $channels {
 
 source flow/pins.tcl
 
+# soft guides in the main band, each box sized for its cells at the channel density
+proc guide {name members x_low y_low x_high y_high} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "floorplan: region %s holds %d cells in x %.2f to %.2f, y %.2f to %.2f um" \
+        $name [llength $members] $x_low $x_high $y_low $y_high]
+}
+proc members_area {members} {
+    set area 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} {
+            set master [$::db findMaster $twin]
+        }
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return $area
+}
+proc on_row {y mode} {
+    set rows [expr {($y - [um [$::core yMin]]) / $::row_height}]
+    set rows [expr {$mode eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+    return [expr {[um [$::core yMin]] + $rows * $::row_height}]
+}
+proc port_span {pattern axis} {
+    set low ""
+    set high ""
+    foreach bterm [$::block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            set box [$bterm getBBox]
+            set value [expr {$axis eq "x" ? [$box xMin] : [$box yMin]}]
+            if {$low eq "" || $value < $low} {
+                set low $value
+            }
+            if {$high eq "" || $value > $high} {
+                set high $value
+            }
+        }
+    }
+    return [list [um $low] [um $high]]
+}
+
+# The AHB slave and the queues sit at the west edge beside the bus pins, as the plan has
+# them, and not where the pipelines' pull would leave them.
+set members {}
+foreach inst [$block getInsts] {
+    if {[string match {u_ahb/*} [path_of [$inst getName]]]
+        || [string match {u_cmd_fifo/*} [path_of [$inst getName]]]
+        || [string match {u_rsp_fifo/*} [path_of [$inst getName]]]} {
+        lappend members $inst
+    }
+}
+lassign [port_span h* y] low high
+set low [on_row $low down]
+set high [on_row $high up]
+set width [expr {[members_area $members] / $channel_density / ($high - $low)}]
+guide west_bus $members $core_left $low [on_site [expr {$core_left + $width}] up] $high
+
+# The action output registers sit above the action pins, so that the output budget is not
+# spent on wire across the main band.
+foreach pipe $pipes prefix {ig_ eg_} {
+    set members {}
+    foreach bterm [$block getBTerms] {
+        if {![string match ${prefix}act_* [$bterm getName]] || [set net [$bterm getNet]] eq "NULL"} {
+            continue
+        }
+        while {[set driver [net_driver $net]] ne ""} {
+            set inst [$driver getInst]
+            if {[scan_twin [[$inst getMaster] getName]] ne ""} {
+                lappend members $inst
+                break
+            }
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1 || [set net [[lindex $inputs 0] getNet]] eq "NULL"} {
+                break
+            }
+        }
+    }
+    lassign [port_span ${prefix}act_* x] low high
+    set low [on_site [expr {$low - $halo}] down]
+    set high [on_site [expr {$high + $halo}] up]
+    set height [expr {[members_area $members] / $channel_density / ($high - $low)}]
+    guide outputs_$pipe $members $low [um [$core yMin]] $high [on_row [expr {[um [$core yMin]] + $height}] up]
+}
+
 write_db $::env(LAYOUT_OUT)
 write_def [file rootname $::env(LAYOUT_OUT)].def
