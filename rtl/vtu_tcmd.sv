@@ -57,6 +57,7 @@ module vtu_tcmd (
 );
 
   typedef enum logic [3:0] {
+    TABLE_NONE,
     TABLE_CTRL,
     TABLE_TPID,
     TABLE_ROOT,
@@ -105,13 +106,17 @@ module vtu_tcmd (
   logic         rsp_clk;
 
   // address decode
+  // An address that the slave never passes on, such as STATUS, decodes to no table, so that
+  // such a command would write nothing and read zero.
   assign region = cmd_addr[12:10];
   assign low_region = region == 3'd0;
   assign small_region = low_region && cmd_addr[9:7] == 3'd0;
 
   always_comb begin
-    decoded_table = TABLE_CTRL;
-    if (region == 3'd6) begin
+    decoded_table = TABLE_NONE;
+    if (region == 3'd7) begin
+      decoded_table = TABLE_NONE;
+    end else if (region == 3'd6) begin
       decoded_table = TABLE_ACTION;
     end else if (region >= 3'd2) begin
       decoded_table = TABLE_LANE;
@@ -129,6 +134,8 @@ module vtu_tcmd (
       decoded_table = TABLE_TPID;
     end else if (cmd_addr[6:0] == 7'd8) begin
       decoded_table = TABLE_ROOT;
+    end else if (cmd_addr[6:0] == 7'd0) begin
+      decoded_table = TABLE_CTRL;
     end
   end
 
@@ -149,7 +156,7 @@ module vtu_tcmd (
       TABLE_CTRL:    decoded_finish[8] = 1'b1;
       TABLE_ACTION:  decoded_finish[cmd_write ? 8 : 10] = 1'b1;
       TABLE_PCP:     decoded_finish[10] = 1'b1;
-      default:       decoded_finish = '0;
+      default:       decoded_finish[1] = 1'b1;
     endcase
   end
 
@@ -170,7 +177,7 @@ module vtu_tcmd (
       lane_select <= '0;
       command_data <= '0;
       epoch <= 1'b0;
-      target <= TABLE_CTRL;
+      target <= TABLE_NONE;
       staged <= 1'b0;
       finish <= '0;
     end else begin
