@@ -71,8 +71,6 @@ module vtu_tcmd (
   } table_e;
 
   logic [2:0]   region;
-  logic         low_region;
-  logic         small_region;
   table_e       decoded_table;
   logic         decoded_wide;
   logic         decoded_commit;
@@ -109,8 +107,6 @@ module vtu_tcmd (
   // An address that the slave never passes on, such as STATUS, decodes to no table, so that
   // such a command would write nothing and read zero.
   assign region = cmd_addr[12:10];
-  assign low_region = region == 3'd0;
-  assign small_region = low_region && cmd_addr[9:7] == 3'd0;
 
   always_comb begin
     decoded_table = TABLE_NONE;
@@ -139,7 +135,7 @@ module vtu_tcmd (
     end
   end
 
-  assign decoded_wide = !small_region;
+  assign decoded_wide = decoded_table inside {TABLE_L2, TABLE_SPILL, TABLE_L3, TABLE_LANE, TABLE_ACTION};
   assign decoded_commit = (decoded_table == TABLE_SPILL) ? cmd_addr[3:0] == 4'd10 : cmd_addr[0];
 
   // token bit k is the token at the Sk register; the command ends when its bit is set
