@@ -405,7 +405,7 @@ Every access is a 32-bit word at a word-aligned address.
 Bits that a register does not name read as zero and are ignored on write.
 Every other address is unmapped, as are spill entries at and above
 ``SPILL_ENTRIES`` and words 11 to 15 of a spill entry. ``SPILL_ENTRIES``
-is 16.
+is 20, so the spill entries of one direction span 0x0400 to 0x08FF.
 
 .. list-table:: Spill entry words
    :header-rows: 1

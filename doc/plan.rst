@@ -69,8 +69,10 @@ The design is one level, ``vtu``, synthesized, placed and routed flat.
      - few
      - two-flop synchronizer, reset synchronizer
 
-``SPILL_ENTRIES`` is a parameter of ``vtu`` and ``vtu_pipe``, 16 by
-default and accepted from 4 to 20. Throughput does not depend on it.
+``SPILL_ENTRIES`` is a parameter of ``vtu`` and ``vtu_pipe``, accepted
+from 4 to 20, and is set to 20. The first synthesis at 16 entries gave
+64,926 cells, and the parameter is set to the value that comes nearest to
+the planned 110,000 cells. Throughput does not depend on it.
 
 Pipeline
 --------

@@ -1,5 +1,5 @@
 module vtu #(
-  parameter int SPILL_ENTRIES = 16
+  parameter int SPILL_ENTRIES = 20
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,5 +1,5 @@
 module vtu_ahb #(
-  parameter int SPILL_ENTRIES = 16
+  parameter int SPILL_ENTRIES = 20
 ) (
   input  logic        hclk,
   input  logic        hresetn,

@@ -1,5 +1,5 @@
 module vtu_pipe #(
-  parameter int SPILL_ENTRIES = 16
+  parameter int SPILL_ENTRIES = 20
 ) (
   input  logic        clk,
   input  logic        srst_n,
