@@ -207,8 +207,8 @@ foreach inst [$block getInsts] {
   lappend srams $inst $centres
 }
 
-# The reserved-track blockages are lifted while the grid is built, because the grid builder gives up on every
-# rail stack that crosses metal5 near them. The stacks are moved clear below, and the blockages put back.
+# the reserved-track blockages are lifted while the grid is built, because the grid builder gives up on every
+# rail stack that crosses metal5 near them. the stacks are moved clear below, and the blockages put back.
 set lifted {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -449,7 +449,7 @@ if {$violations > 0} {
 }
 
 # connectivity
-# The cells are not legalized yet (tie cells sit on the sram edges), so only the grid and the srams are checked here.
+# cells are legalized only in later stages, so the check covers the grid and the srams
 foreach name {VDD VSS} {
   check_power_grid -net $name -floorplanning -error_file [file join $layout_dir 3_pdn_$name.rpt]
 }
