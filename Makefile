@@ -28,8 +28,9 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) constraints/vtu.sdc design.json $(SYNTH_SCR
 validate:
 	signoff validate $(CONFIG)
 
-early: $(NETLIST)
-	signoff run $(CONFIG) --early $(NETLIST) --out $(SIGNOFF_DIR)/early
+# the early check runs on the placed layout, once its scan ports are stitched
+early: build/layout/6_dplace.odb
+	signoff run $(CONFIG) --early build/layout/6_dplace.def --out $(SIGNOFF_DIR)/early
 
 signoff-design:
 	signoff run $(CONFIG) --only lock,design --out $(SIGNOFF_DIR)/design
@@ -49,7 +50,7 @@ xcheck:
 
 # continuous integration
 ci:
-	$(MAKE) --keep-going validate signoff-function synth early layout-ci
+	$(MAKE) --keep-going validate signoff-function synth layout-ci early
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)

@@ -26,6 +26,15 @@ input_ns = [0.0, 5.0]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The layout is made with the kit's own LEF views. Their TopVia1 rule keeps the Metal5 and
+# TopMetal1 enclosures of the kit's design rules, which the flow's copy of the views leaves out.
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
+]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
