@@ -56,3 +56,8 @@ clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 -include flow/layout.mk
+
+# layout picture for a run record, scaled down
+RUN ?= latest
+record-picture: build/layout/vtu_place.png
+	convert $< -resize 900x -colors 64 runs/img/$(RUN)_placed.png

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow at full size that decided something. The
+records beside this table give the paths, the diagnosis and the change
+that followed. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+and the specification's uncertainties. Before the clock tree, clocks are
+ideal and wires are estimated from the placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core_clk (ns)
+     - TNS core_clk (ns)
+     - WNS hclk (ns)
+     - Hold
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+   * - r01
+     - 65cd22d
+     - synthesis
+     - -0.654
+     - 
+     - -0.455
+     - not timed
+     - 
+     - 
+     - 1,515,171
+   * - r02
+     - 475f230
+     - synthesis
+     - -0.742
+     - 
+     - -0.277
+     - not timed
+     - 
+     - 
+     - 1,727,810
+   * - r03
+     - 475f230
+     - detailed placement
+     - -0.069
+     - -0.099
+     - 0.000 (worst +1.463)
+     - not timed
+     - 
+     - 
+     - 2,192,895
