@@ -91,3 +91,4 @@ layout-ci: layout-check layout-check-bad
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+include flow/route.mk
