@@ -408,3 +408,74 @@ Three rules from product qualification are applied by the scripts under
 
 A post-route rules report shows clock-trunk wire by layer, any block shape
 on a reserved track, and the padding of every listed instance.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, TopMetal1 straps across the
+block, and Metal5 straps over the SRAMs only. TopMetal2 is left to the
+chip. The grid is fed where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps. The chip's straps are taken as east-west, 2.2 um wide
+and 75.6 um apart, alternating VDD and VSS, so that straps of one net are
+151.2 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - Metal1
+     - rails, one per row edge
+     - 0.44 um
+     - 3.78 um
+   * - TopMetal1
+     - vertical straps, VDD and VSS alternating
+     - 2.2 um
+     - 37.8 um (75.6 um per net)
+   * - Metal5
+     - straps over each SRAM on one pin line in four of each net
+     - 0.62 um
+     - 17 per net and SRAM
+
+Every rail reaches each TopMetal1 strap of its net through a via stack.
+With rails 3.78 um apart (nine Metal5 tracks) and every fourth Metal5
+track reserved, the pattern of rails against reserved tracks repeats every
+15.12 um, with rails at four offsets from the nearest reserved centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail offset from a reserved centre
+     - Landing
+   * - 0.00 um
+     - Metal4 jog of 0.84 um to the middle of the free band
+   * - 0.42 um
+     - Metal4 jog of 0.42 um
+   * - 0.84 um
+     - straight above the rail
+   * - 1.26 um
+     - Metal4 jog of 0.42 um
+
+A TopVia1 landing on Metal5 is 0.62 um wide, so a landing whose centre is
+less than 0.62 um from a reserved centre breaks the clearance of 0.31 um.
+Only the rail midway between two reserved tracks clears it, and the other
+three reach the middle of the nearest free band through a short Metal4
+jog.
+
+The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on
+Metal4. Metal5 straps cross them in the middle of free bands and join the
+TopMetal1 straps above. The grid takes 102 of the 1,868 Metal5 tracks over
+an SRAM (5.5%), so with the reserved quarter 30.5% of Metal5 over an SRAM
+is not available to the block's signals.
+
+The size is not set by the drop. With a first estimate of 300 mW at
+1.2 V, the grid stage's own static analysis gave a worst drop of 0.34% on
+VDD and 0.37% on VSS, fed at the crossings with the chip's straps. The
+strap width is that of the chip's TopVia2 landing, and the pitch matches
+the chip's straps and keeps at least two straps of each net over every
+SRAM. The Metal5 current limit of 1.24 mA for a 0.62 um strap needs four
+straps of each net per SRAM, and seventeen give a margin of four. The
+sign-off drop check at the workload's power decides against the limit of
+3% per rail.
