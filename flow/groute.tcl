@@ -1,0 +1,66 @@
+source flow/settings.tcl
+source flow/netlist_query.tcl
+source flow/layout_report.tcl
+source rules/padding.tcl
+source rules/clock_layers.tcl
+
+set_thread_count $::env(LAYOUT_THREADS)
+
+# corners
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(LAYOUT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(LAYOUT_IN)
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+
+set_routing_layers -signal $signal_layers
+apply_clock_layers
+apply_padding
+
+# capacity
+# Metal2 carries most pin access and Metal3 the rest, so they keep the most in reserve for
+# the detailed router. Over the SRAMs only Metal5 is open and its reserved tracks are
+# obstructions already, so the upper layers get a light cut. Heavier cuts on Metal2 and
+# Metal3 (0.65 and 0.5) put up to 581 tracks over the cut capacity at the mouths of the
+# lane channels.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set report_dir $::env(LAYOUT_DIR)/reports
+file mkdir $report_dir
+global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+
+# antennas
+set diodes [repair_antennas sg13g2_antennanp -ratio_margin 30]
+puts "groute: [llength $diodes] antenna diodes"
+if {[llength $diodes]} {
+    detailed_placement
+    check_placement -verbose
+    global_route -start_incremental
+    global_route -end_incremental
+}
+check_antennas -report_file $report_dir/groute_antennas.rpt
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_clock_slack groute
+foreach corner {slow fast} {
+    puts "groute: corner $corner"
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -corner slow -digits 3
+report_check_types -max_slew -max_fanout -max_capacitance -violators
+
+write_guides $::env(LAYOUT_DIR)/9_groute.guide
+write_db $::env(LAYOUT_OUT)
+write_def [file rootname $::env(LAYOUT_OUT)].def
