@@ -61,6 +61,5 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -digits 3
 report_check_types -max_slew -max_fanout -max_capacitance -violators
 
-write_guides $::env(LAYOUT_DIR)/9_groute.guide
 write_db $::env(LAYOUT_OUT)
 write_def [file rootname $::env(LAYOUT_OUT)].def
