@@ -17,8 +17,6 @@ foreach lib $::env(LAYOUT_FAST_LIBS) {
 read_db $::env(LAYOUT_IN)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers
@@ -38,6 +36,21 @@ set_global_routing_layer_adjustment Metal5 0.15
 set report_dir $::env(LAYOUT_DIR)/reports
 file mkdir $report_dir
 global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+
+# timing repair on the global routes
+# The estimate here takes each wire's own layer, where the placement stages take Metal3
+# for every signal wire. That reads slower than the placement did and about 0.7 ns slower
+# than extraction on the read-back mux of the table commands, so the repair here keeps the
+# margin that extraction gives back.
+estimate_parasitics -global_routing
+report_clock_slack routed_estimate
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
 
 # antennas
 set diodes [repair_antennas sg13g2_antennanp -ratio_margin 30]
