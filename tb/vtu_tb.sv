@@ -545,6 +545,7 @@ module vtu_tb;
   vtu_stim stim;
   string test_name;
   int seed = 0;
+  int limit_us = 0;
   bit verbose = 0;
   int trace_until = 90;
   int errors = 0;
@@ -564,34 +565,44 @@ module vtu_tb;
   realtime last_hclk_rise = 0.0;
   realtime last_core_rise = 0.0;
 
-  // hclk runs 3 ps long so that its phase drifts across core_clk
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 1000;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("trace_until=%d", trace_until));
     void'($urandom(seed));
     hclk_phase = 0.37 + (seed % 23) * 0.311;
-    fork
-      begin
-        #2;
-        forever begin
-          core_clk = 1;
-          #(core_period / 2.0);
-          core_clk = 0;
-          #(core_period / 2.0);
-        end
-      end
-      begin
-        #(2.0 + hclk_phase);
-        forever begin
-          hclk = 1;
-          #(HCLK_HIGH);
-          hclk = 0;
-          #(HCLK_LOW);
-        end
-      end
-    join_none
+  end
+
+  initial begin
+    #2;
+    forever begin
+      core_clk = 1;
+      #(core_period / 2.0);
+      core_clk = 0;
+      #(core_period / 2.0);
+    end
+  end
+
+  // hclk runs 3 ps long so that its phase drifts across core_clk
+  initial begin
+    #1;
+    #(1.0 + hclk_phase);
+    forever begin
+      hclk = 1;
+      #(HCLK_HIGH);
+      hclk = 0;
+      #(HCLK_LOW);
+    end
+  end
+
+  initial begin
+    #1;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+    $finish;
   end
 
   // core side: scoreboard and key drivers
@@ -2286,19 +2297,9 @@ module vtu_tb;
 
 
   initial begin
-    int limit_us;
     model = new();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 3000;
     #1;
     stim = new();
-    fork
-      begin
-        #(limit_us * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
-        $finish;
-      end
-    join_none
     power_up();
     case (test_name)
       "workload": test_workload();
