@@ -34,6 +34,9 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # scan shift: the reset synchronizers pass the reset pins through
     set_case_analysis 1 [get_ports scan_mode]
+    # The tester holds both resets inactive while the chains shift. With the synchronizers
+    # bypassed, a reset pin would otherwise reach the bus outputs through the AHB state.
+    set_case_analysis 1 [get_ports {core_rst_n hresetn}]
 }
 
 # drivers and loads
@@ -116,12 +119,6 @@ if {$sdc_mode eq "func"} {
     set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports hresetn] -to $ahb_reset_in_core
     # hclk and core_clk edges are unrelated, so hold means nothing on these paths
     set_false_path -hold -from [get_ports hresetn] -to $ahb_reset_in_core
-} else {
-    # In shift the synchronizers are bypassed and hresetn reaches both domains directly, so it
-    # is bounded as an asynchronous input. A 25% budget on hclk would not fit inside that bound.
-    set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports hresetn]
-    # no clock edge to hold against while hresetn is taken as asynchronous
-    set_false_path -hold -from [get_ports hresetn]
 }
 
 # command queue, hclk to core_clk
