@@ -61,13 +61,14 @@ proc sta_pins {iterms} {
 }
 
 # Insert one buffer ahead of the given pins, with fixed instance and net names so that
-# reports can find the trunk. Without -buffer_name and -net_name the command crashes.
+# reports can find the trunk. Without -buffer_name and -net_name the command crashes. The
+# net takes a suffix, because a netlist may not give a cell and a net one name.
 proc place_buffer {cell name location pins} {
     set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-        -buffer_name $name -net_name $name]
+        -buffer_name $name -net_name ${name}_net]
     set db_inst [sta::sta_to_db_inst $inst]
     $db_inst rename $name
-    [[$db_inst findITerm X] getNet] rename $name
+    [[$db_inst findITerm X] getNet] rename ${name}_net
     return $db_inst
 }
 
