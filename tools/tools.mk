@@ -16,8 +16,14 @@ SIM_CMD        = $(SIM) sim --threads $(SIM_THREADS)
 
 # equivalence
 EQUIV         := eqcheck
-EQUIV_THREADS := 4
+EQUIV_THREADS := 8
+EQUIV_WALL    := 1200
 EQUIV_CMD      = $(EQUIV) --threads $(EQUIV_THREADS)
+
+# a netlist against the RTL, with the reference written by synthesis
+EQUIV_SCRIPT  := tools/equiv.sh
+EQUIV_RTL_CMD  = bash $(EQUIV_SCRIPT) synth=$(SYNTH) check=$(EQUIV) \
+	threads=$(EQUIV_THREADS) wall=$(EQUIV_WALL)
 
 # synthesis log lines with cells, area and the estimated slack
 SYNTH_SUMMARY  = grep -E '\[FLOW-04[0-2]\]'
