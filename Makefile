@@ -61,3 +61,4 @@ clean-synth:
 RUN ?= latest
 record-picture: build/layout/vtu_place.png
 	convert $< -resize 900x -colors 64 runs/img/$(RUN)_placed.png
+include flow/equiv.mk
