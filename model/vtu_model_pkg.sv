@@ -518,6 +518,7 @@ package vtu_model_pkg;
     int resolved_entries = 0;
     bit [15:0] profiles_seen[6] = '{default: '0};
     int high_fields = 0;
+    bit [63:0] l2_seen[2] = '{default: '0};
 
     function new();
       dirs[0] = new();
@@ -680,6 +681,7 @@ package vtu_model_pkg;
       walk_ends[info.walk_end]++;
       if (info.walk_end inside {END_L2_LEAF, END_L3_LEAF, END_L3_NODE}) profiles_seen[info.walk_end][info.profile] = 1;
       if (info.high_field) high_fields++;
+      if (info.l2_index >= 0) l2_seen[d][info.l2_index] = 1;
       if (info.walk_end != END_DISABLED) begin
         winners[info.winner]++;
         if (info.winner == WIN_LANE) lane_wins[info.winner_index]++;

@@ -80,6 +80,7 @@ package vtu_stim_pkg;
     bit [11:0] vids[8];
     bus_write_t writes[2][$];
     bus_write_t flop_writes[2][$];
+    bit spread_root = 0;
 
     function new();
       foreach (macs[i]) macs[i] = {rnd32(), rnd32()};
@@ -357,8 +358,8 @@ package vtu_stim_pkg;
       if (pool[d].size() == 0 || chance(10)) return random_frame(ctx);
       frame = pool[d][rnd(pool[d].size())];
       case (rnd(12))
-        0: frame.da[7:0] = frame.da[7:0] ^ rnd(256);
-        1: frame.sa[3:0] = frame.sa[3:0] ^ rnd(16);
+        0, 7: frame.da[7:0] = frame.da[7:0] ^ rnd(256);
+        1, 8: frame.sa[3:0] = frame.sa[3:0] ^ rnd(16);
         2: frame.port = rnd(32);
         3: frame.outer[15:13] = rnd(8);
         4: frame.outer[3:0] = frame.outer[3:0] ^ rnd(16);
@@ -408,6 +409,10 @@ package vtu_stim_pkg;
       root = rnd32();
       root[10:0] = random_sel();
       root[21:11] = random_sel();
+      if (spread_root || chance(50)) begin
+        root[10:0] = {3'd3, 8'(56 + rnd(6))};
+        root[21:11] = {3'd3, 8'(104 + rnd(2))};
+      end
       put(d, ctx, W_ROOT, 1, root);
       for (int n = 0; n < 16; n++) put(d, ctx, W_PROFILE + n, 1, profile_image());
       for (int n = 0; n < 8; n++) put(d, ctx, W_PCP + n, 1, rnd32());
@@ -1501,6 +1506,10 @@ module vtu_tb;
     for (int i = 0; i < 4; i++) if (model.lane_wins[i] == 0 || model.tag_formats[i] == 0) fail("coverage: a lane or a tag format never seen");
     if (model.ties_spill_lane == 0 || model.ties_lane_lane == 0 || model.ties_spill_spill == 0) fail("coverage: a kind of tie never seen");
     if (model.high_fields == 0) fail("coverage: no field above bit 151");
+    for (int d = 0; d < 2; d++) begin
+      $display("coverage: %s lookups reached %0d of the 64 level-2 nodes", dir_name(d), $countones(model.l2_seen[d]));
+      if ($countones(model.l2_seen[d]) < 56) fail($sformatf("coverage: %s lookups reached fewer than 56 level-2 nodes", dir_name(d)));
+    end
     for (int w = 0; w < 7; w++) if (model.dirs[0].width_seen[w] + model.dirs[1].width_seen[w] == 0) fail($sformatf("coverage: no cut of width %0d", w));
   endfunction
 
@@ -1519,6 +1528,8 @@ module vtu_tb;
         set_lookup(0, 0);
         set_lookup(1, 0);
       end
+      // the last table set cuts the root on address bits, to reach every level-2 node
+      stim.spread_root = round == rounds - 1;
       program_tables(1);
       idle_pct[0] = 5 + rnd(45);
       idle_pct[1] = 5 + rnd(45);
