@@ -11,6 +11,7 @@ read_sdc $::env(LAYOUT_SDC)
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers
+apply_trunk_layers
 
 set report_dir $::env(LAYOUT_DIR)/reports
 file mkdir $report_dir

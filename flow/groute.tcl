@@ -20,6 +20,7 @@ read_sdc $::env(LAYOUT_SDC)
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers
+apply_trunk_layers
 apply_padding
 
 # capacity
