@@ -39,3 +39,5 @@ $(LAYOUT_DIR)/vtu_final.gds: flow/gds.py $(LAYOUT_DIR)/vtu_final.odb
 	GDS_DEF=$(LAYOUT_DIR)/vtu_final.def GDS_OUT=$@ GDS_LEFS="$(LAYOUT_LEFS)" \
 		klayout -b -r flow/gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+include flow/checks.mk
