@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source rules/padding.tcl
 source rules/clock_layers.tcl
 
 set_thread_count $::env(LAYOUT_THREADS)
@@ -12,6 +13,7 @@ read_sdc $::env(LAYOUT_SDC)
 set_routing_layers -signal $signal_layers
 apply_clock_layers
 apply_trunk_layers
+apply_padding
 
 set report_dir $::env(LAYOUT_DIR)/reports
 file mkdir $report_dir
