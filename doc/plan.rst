@@ -479,3 +479,26 @@ SRAM. The Metal5 current limit of 1.24 mA for a 0.62 um strap needs four
 straps of each net per SRAM, and seventeen give a margin of four. The
 sign-off drop check at the workload's power decides against the limit of
 3% per rail.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge and runs as a trunk of placed
+buffers on Metal4 and Metal5: a root at the pin, a feed buffer, a split
+at the middle of the core and one tap at the centre of each half. The
+tree builder takes over below each tap, gated branches included, with a
+bounded skew of 0.2 ns and at most eight sinks on a leaf net, because the
+kit's Liberty limits every fanout to eight, clock nets included. The
+``hclk`` tree is built from its own pin and stays local to the AHB slave.
+
+The SRAM clock pins are taken off the register tree before it is built.
+Each half's six SRAMs then hang on one buffer off the split, with one delay
+buffer each, sized in a loop until their clock leads the register mean by
+1.0 ns at the slow corner. That lead covers the SRAM's hold time on its
+address and data pins (up to 1.38 ns at the slow corner) and still leaves
+the read path its cycle, since the read data are captured one cycle later
+by registers on the later tree.
+
+Every clock net whose loads are only buffers, inverters or clock gates is
+a trunk net and routes on Metal4 and Metal5 only. The leaf nets, which end
+on register and SRAM clock pins, route on any signal layer.
