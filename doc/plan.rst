@@ -494,10 +494,10 @@ kit's Liberty limits every fanout to eight, clock nets included. The
 The SRAM clock pins are taken off the register tree before it is built.
 Each half's six SRAMs then hang on one buffer off the split, with one delay
 buffer each, sized in a loop until their clock leads the register mean by
-1.0 ns at the slow corner. That lead covers the SRAM's hold time on its
-address and data pins (up to 1.38 ns at the slow corner) and still leaves
-the read path its cycle, since the read data are captured one cycle later
-by registers on the later tree.
+1.0 ns at the slow corner. That lead covers most of the SRAM's hold time
+on its address and data pins (up to 1.38 ns at the slow corner), and hold
+repair adds the rest. It also gives the read path 1.0 ns more, and takes
+it from the paths into the SRAM pins.
 
 Every clock net whose loads are only buffers, inverters or clock gates is
 a trunk net and routes on Metal4 and Metal5 only. The leaf nets, which end
