@@ -15,6 +15,29 @@ set_routing_layers -signal $signal_layers
 apply_clock_layers
 apply_padding
 
+# scan port buffers
+# The scan stitch joins the chains to their ports after placement, so those ports get
+# their buffers here, beside their pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_in\[*} [$bterm getName]] && ![string match {scan_out\[*} [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {double(max([$core xMin], min([$core xMax], [$box xCenter]))) / $dbu}]
+    set y [expr {double(max([$core yMin], min([$core yMax], [$box yCenter]))) / $dbu}]
+    set name [string map {[ _ ] {}} [$bterm getName]]_port
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+            -location [list $x $y] -buffer_name $name -net_name $name
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [sta::get_port_pin [get_ports [$bterm getName]]] \
+            -location [list $x $y] -buffer_name $name -net_name $name
+    }
+}
+
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -30,6 +30,20 @@ if {$place_timing_driven} {
     global_placement -density $target_density
 }
 
+# port buffers
+# Every input and output port gets a buffer beside its pin. Port buffering leaves out the
+# inputs that the constraints hold by case analysis, so scan_mode gets its buffer by hand.
+# scan_en needs none here, because the scan stitch rebuilds its tree from the port down.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm scan_mode] getBBox]
+set core [$block getCoreArea]
+set port_x [expr {double(max([$core xMin], min([$core xMax], [$port_box xCenter]))) / $dbu}]
+set port_y [expr {double(max([$core yMin], min([$core yMax], [$port_box yCenter]))) / $dbu}]
+insert_buffer -buffer_cell $input_driver -net [get_nets scan_mode] -location [list $port_x $port_y] \
+    -buffer_name scan_mode_port -net_name scan_mode_port
+
 estimate_parasitics -placement
 repair_design
 
