@@ -46,7 +46,7 @@ global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_slack routed_estimate
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement

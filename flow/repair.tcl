@@ -36,7 +36,7 @@ report_clock_slack tree
 
 # electrical limits
 set before [cell_count]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 puts "repair: repair_design added [expr {[cell_count] - $before}] cells"
 
 # setup

@@ -56,6 +56,13 @@ set track_y_pitch 0.42
 set density_margin 0.10
 set place_timing_driven 1
 
+# electrical repair
+# Repaired to the bare limits, the SRAM data inputs read 0.39 ns at sign-off against
+# their fast-corner limit of 0.38 ns, so the repairs after the tree keep 20% of every slew
+# and capacitance limit in hand.
+set repair_slew_margin 20
+set repair_cap_margin 20
+
 # scan
 set chain_count 16
 set hclk_chain 15
