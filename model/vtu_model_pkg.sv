@@ -233,11 +233,15 @@ package vtu_model_pkg;
     bit use_overlay = 0;
     int touched[$];
     bit unknown = 0;
+    int unknown_word = 0;
     walk_info_t info;
 
     function bit [31:0] rd(int waddr);
       if (use_overlay && overlay.exists(waddr)) return overlay[waddr];
-      if (!known[waddr]) unknown = 1;
+      if (!known[waddr] && !unknown) begin
+        unknown = 1;
+        unknown_word = waddr;
+      end
       return regs[waddr];
     endfunction
 
@@ -659,18 +663,50 @@ package vtu_model_pkg;
         dir.overlay.delete();
       end
 
-      foreach (bases[i]) begin
-        vtu_cands cands;
-        reg_info_t r;
-        if (!dir.amb.exists(bases[i])) continue;
-        cands = dir.amb[bases[i]];
-        r = decode(bases[i]);
-        if (cands.any) unknown = 1;
-        foreach (cands.image[j]) begin
-          dir.use_overlay = 1;
-          dir.overlay.delete();
-          for (int w = 0; w < r.words; w++) dir.overlay[bases[i] + w] = cands.image[j][32 * w +: 32];
-          predict_one(d, frame, alts);
+      // every combination of the allowed values of the entries the key reads,
+      // again whenever a combination leads the walk to another such entry
+      begin
+        int amb_bases[$];
+        int counts[$];
+        int combos;
+        int rest;
+        bit grown;
+        foreach (bases[i]) if (dir.amb.exists(bases[i]) && !(bases[i] inside {amb_bases})) begin
+          amb_bases.push_back(bases[i]);
+          counts.push_back(dir.amb[bases[i]].image.size());
+          if (dir.amb[bases[i]].any) unknown = 1;
+        end
+        grown = amb_bases.size() > 0;
+        for (int round = 0; round < 4 && grown; round++) begin
+          grown = 0;
+          combos = 1;
+          foreach (counts[i]) if (combos < 256) combos = combos * counts[i];
+          if (combos >= 256) begin
+            unknown = 1;
+            break;
+          end
+          for (int c = 0; c < combos; c++) begin
+            dir.use_overlay = 1;
+            dir.overlay.delete();
+            rest = c;
+            foreach (amb_bases[i]) begin
+              reg_info_t r;
+              int pick;
+              r = decode(amb_bases[i]);
+              pick = rest % counts[i];
+              rest = rest / counts[i];
+              for (int w = 0; w < r.words; w++) dir.overlay[amb_bases[i] + w] = dir.amb[amb_bases[i]].image[pick][32 * w +: 32];
+            end
+            predict_one(d, frame, alts);
+            foreach (dir.touched[i]) begin
+              if (dir.amb.exists(dir.touched[i]) && !(dir.touched[i] inside {amb_bases})) begin
+                amb_bases.push_back(dir.touched[i]);
+                counts.push_back(dir.amb[dir.touched[i]].image.size());
+                if (dir.amb[dir.touched[i]].any) unknown = 1;
+                grown = 1;
+              end
+            end
+          end
         end
         dir.use_overlay = 0;
         dir.overlay.delete();

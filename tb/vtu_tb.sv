@@ -428,8 +428,19 @@ package vtu_stim_pkg;
         bucket = (bucket_base[d] + n) % 512;
         for (int k = 0; k < 4; k++) put(d, ctx, W_LANE + 2 * (512 * k + bucket), 2, lane_image(d, ctx, bucket));
       end
-      for (int n = 0; n < SPILL_ENTRIES; n++)
-        put(d, ctx, W_SPILL + 16 * n, 11, spill_image(d, ctx, n == SPILL_ENTRIES - 1 && chance(40)));
+      // some odd entries repeat the entry before with fewer mask bits and
+      // the same priority, so that two spill entries tie
+      for (int n = 0; n < SPILL_ENTRIES; n++) begin
+        bit [351:0] image;
+        image = spill_image(d, ctx, n == SPILL_ENTRIES - 1 && chance(40));
+        if (n % 2 == 1 && n < SPILL_ENTRIES - 1 && chance(50)) begin
+          image = ctx.entry_image(W_SPILL + 16 * (n - 1), 11);
+          for (int w = 5; w < 10; w++) image[32 * w +: 32] = image[32 * w +: 32] & rnd32() | (chance(50) ? 32'h0 : image[32 * w +: 32]);
+          image[32 * 10 + 8 +: 9] = action_ptr(d);
+          image[32 * 10 + 31] = 1;
+        end
+        put(d, ctx, W_SPILL + 16 * n, 11, image);
+      end
       ctx.regs[W_CTRL][0] = 0;
     endfunction
   endclass
@@ -623,6 +634,7 @@ module vtu_tb;
     int count;
     bit [MAX_ALTS*64-1:0] alts;
     int key_edge;
+    frame_t frame;
   } expect_t;
 
   int ccount = 0;
@@ -674,7 +686,20 @@ module vtu_tb;
       fail($sformatf("%s action for the key of core edge %0d, seen at edge %0d: expected %s, seen %s%s",
                      dir_name(d), e.key_edge, ccount, fmt_action(e.alts[63:0]), fmt_action(seen),
                      e.count > 1 ? $sformatf(" (%0d outcomes allowed)", e.count) : ""));
+      if (verbose) explain(d, e.frame);
     end
+  endfunction
+
+  function automatic void explain(int d, frame_t frame);
+    action_t act;
+    walk_info_t info;
+    act = model.predict_plain(d, frame);
+    info = model.dirs[d].info;
+    $display("  key %h: walk end %0d, level-2 node %0d, level-3 word %0d, bucket %0d, profile %0d, winner %0d/%0d, pointer %0d",
+             info.key, info.walk_end, info.l2_index, info.l3_index, info.bucket, info.profile, info.winner, info.winner_index, info.ptr);
+    foreach (model.dirs[d].touched[i])
+      if (model.dirs[d].amb.exists(model.dirs[d].touched[i]))
+        $display("  entry %04h has %0d allowed values", 4 * model.dirs[d].touched[i], model.dirs[d].amb[model.dirs[d].touched[i]].image.size());
   endfunction
 
   function automatic expect_t zero_expect();
@@ -704,7 +729,10 @@ module vtu_tb;
     accept = !core_in_reset && ccount >= key_accept_edge;
     if (accept && key_valid[d]) begin
       model.predict(d, key_frame[d], alts, unknown);
-      if (unknown) bench_fail($sformatf("%s key at edge %0d reads a table word that was never written", dir_name(d), ccount));
+      e.frame = key_frame[d];
+      if (unknown) bench_fail($sformatf("%s key at edge %0d reads table word %04h, never written (walk end %0d, level-2 node %0d, level-3 word %0d, bucket %0d)",
+                                        dir_name(d), ccount, 4 * model.dirs[d].unknown_word, model.dirs[d].info.walk_end,
+                                        model.dirs[d].info.l2_index, model.dirs[d].info.l3_index, model.dirs[d].info.bucket));
       e.count = alts.size() > MAX_ALTS ? MAX_ALTS : alts.size();
       for (int i = 0; i < e.count; i++) e.alts[64 * i +: 64] = alts[i];
       if (unknown) e.check = 0;
@@ -1967,6 +1995,20 @@ module vtu_tb;
     end
   endtask
 
+  // every entry that a reset left with more than one allowed value is read
+  task automatic read_ambiguous();
+    int bases[$];
+    reg_info_t r;
+    for (int d = 0; d < 2; d++) begin
+      bases.delete();
+      foreach (model.dirs[d].amb[base]) bases.push_back(base);
+      foreach (bases[i]) begin
+        r = decode(bases[i]);
+        for (int w = 0; w < r.words; w++) read_check(d, bases[i] + w);
+      end
+    end
+  endtask
+
   task automatic core_reset_pulse(int cycles);
     core_reset_assert();
     core_reset_release(cycles);
@@ -1992,6 +2034,7 @@ module vtu_tb;
     mode[1] = MODE_RANDOM;
 
     // mid-traffic, with bus traffic around it and a full stream at the release
+    if (verbose) $display("%0.1f: mid-traffic, with bus traffic around it and a full stream at the release", $realtime);
     for (int i = 0; i < 2; i++) begin
       fork
         background_traffic(200, 3, 0);
@@ -2014,6 +2057,7 @@ module vtu_tb;
     end
 
     // an access at each hclk edge around the first accepted one
+    if (verbose) $display("%0.1f: an access at each hclk edge around the first accepted one", $realtime);
     for (int after = 3; after <= 6; after++) begin
       for (int write = 0; write < 2; write++) begin
         d = rnd(2);
@@ -2026,6 +2070,7 @@ module vtu_tb;
     restore_flops(1);
 
     // a read outstanding under a full stream, then the core reset
+    if (verbose) $display("%0.1f: a read outstanding under a full stream, then the core reset", $realtime);
     for (int i = 0; i < 3; i++) begin
       d = rnd(2);
       mode[d] = MODE_FULL;
@@ -2043,6 +2088,7 @@ module vtu_tb;
     restore_flops(1);
 
     // table writes cut by a core reset at a random phase, every word read back
+    if (verbose) $display("%0.1f: table writes cut by a core reset at a random phase, every word read back", $realtime);
     for (int i = 0; i < 3; i++) begin
       bases[0].delete();
       bases[1].delete();
@@ -2058,10 +2104,18 @@ module vtu_tb;
       settle_after_reset();
       read_back(0, bases[0]);
       read_back(1, bases[1]);
+
+      // a commit that landed after the reset took a cleared staging word, so
+      // the words are written again before lookups use them
+      for (int n = 0; n < bases[0].size(); n++) write_known(0, bases[0][n], 0);
+      for (int n = 0; n < bases[1].size(); n++) write_known(1, bases[1][n], 0);
+      wait_bus_idle();
     end
+    read_ambiguous();
     restore_flops(1, 1);
 
     // a write waiting on a full queue when the core reset falls
+    if (verbose) $display("%0.1f: a write waiting on a full queue when the core reset falls", $realtime);
     for (int i = 0; i < 2; i++) begin
       d = rnd(2);
       mode[d] = MODE_FULL;
@@ -2082,6 +2136,7 @@ module vtu_tb;
     restore_flops(1);
 
     // minimum-length pulses at random times under random traffic
+    if (verbose) $display("%0.1f: minimum-length pulses at random times under random traffic", $realtime);
     for (int i = 0; i < 3; i++) begin
       fork
         background_traffic(150, 3, 1);
