@@ -27,3 +27,6 @@ EQUIV_RTL_CMD  = bash $(EQUIV_SCRIPT) synth=$(SYNTH) check=$(EQUIV) \
 
 # synthesis log lines with cells, area and the estimated slack
 SYNTH_SUMMARY  = grep -E '\[FLOW-04[0-2]\]'
+
+# the four-state check after reset, with the kit's behavioural SRAM model
+SIM_FOUR_STATE = $(SIM_CMD) -DFUNCTIONAL --seed 1 --top
