@@ -9,7 +9,7 @@ SYNTH_DIR   := build/synth
 SIGNOFF_DIR := build/signoff
 NETLIST     := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth early validate signoff-design signoff-function signoff bench xcheck ci clean-synth
+.PHONY: all synth early validate signoff-design signoff-function signoff bench xcheck xcheck-bad ci clean-synth record-picture
 
 all: synth
 
@@ -42,11 +42,49 @@ signoff:
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/full
 
 # testbench runs
-bench:
-	@echo "bench: the testbench command line is not set yet"; exit 1
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+MODEL_FILES := model/vtu_model_pkg.sv
+BENCH_DIR   := build/tb
 
+# every run of the testbench, as design.json lists them, each ending on BENCH PASS
+bench: $(BENCH_DIR)/obj/vtu_tb
+	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r run; do \
+		$(BENCH_DIR)/obj/vtu_tb $$run +period_ns=8 > $(BENCH_DIR)/run.log 2>&1; \
+		if grep -qx 'BENCH PASS' $(BENCH_DIR)/run.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/run.log; \
+		then echo "pass  $$run"; \
+		else echo "FAIL  $$run"; tail -5 $(BENCH_DIR)/run.log; exit 1; fi; \
+	done
+
+$(BENCH_DIR)/obj/vtu_tb: $(MODEL_FILES) tb/vtu_tb.sv $(RTL_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 --top-module vtu_tb -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-TIMESCALEMOD -DFUNCTIONAL --Mdir $(BENCH_DIR)/obj -o vtu_tb \
+		$(MODEL_FILES) tb/vtu_tb.sv $(RTL_FILES) $(KIT_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+# four-state run after reset with no key: no control or action output unknown
 xcheck:
-	@echo "xcheck: the X-propagation testbench command line is not set yet"; exit 1
+	mkdir -p $(BENCH_DIR)
+	$(SIM_FOUR_STATE) xcheck_tb tb/xcheck_tb.sv $(RTL_FILES) $(KIT_MODELS) > $(BENCH_DIR)/xcheck.log 2>&1 \
+		|| { tail -20 $(BENCH_DIR)/xcheck.log; exit 1; }
+	tail -1 $(BENCH_DIR)/xcheck.log | grep -qx 'BENCH PASS'
+	@echo "xcheck: pass"
+
+# the same run on a copy whose ingress and egress hit outputs lose their reset, which must fail
+XBAD_DIR := $(BENCH_DIR)/xcheck_bad
+xcheck-bad:
+	mkdir -p $(XBAD_DIR)
+	sed -f tests/cases/xcheck_bad/unreset_hit.sed rtl/vtu_resolve.sv > $(XBAD_DIR)/vtu_resolve.sv
+	! cmp -s rtl/vtu_resolve.sv $(XBAD_DIR)/vtu_resolve.sv
+	if $(SIM_FOUR_STATE) xcheck_tb tb/xcheck_tb.sv $(patsubst rtl/vtu_resolve.sv,$(XBAD_DIR)/vtu_resolve.sv,$(RTL_FILES)) \
+		$(KIT_MODELS) > $(XBAD_DIR)/xcheck.log 2>&1; then \
+		echo "xcheck-bad: the output without reset passed"; exit 1; fi
+	grep -q 'BENCH FAIL action outputs unknown' $(XBAD_DIR)/xcheck.log
+	@echo "xcheck-bad: failed as expected"
 
 # continuous integration
 ci:

@@ -19,26 +19,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vtu_tb",
-    "files": ["model/vtu_model_pkg.sv", "tb/vtu_tb.sv"],
+    "files": [
+      "model/vtu_model_pkg.sv",
+      "tb/vtu_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=updates +seed=4",
+      "+test=ahb +seed=5",
+      "+test=resets +part=core +seed=6",
+      "+test=resets +part=ahb +seed=7",
+      "+test=resets +part=sweep_ahb +seed=8",
+      "+test=resets +part=sweep_core +seed=9",
+      "+test=resets +part=sweep_both +seed=10"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/vtu_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/vtu_func.sdc"]},
-  "goal": {"figure": "lookups_mps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/interface.rst", "doc/plan.rst"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vtu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lookups_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/interface.rst",
+      "doc/plan.rst"
+    ]
+  }
 }
