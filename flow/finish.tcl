@@ -45,4 +45,23 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -group_path_count 1 -format end
 }
 report_check_types -max_slew -max_fanout -max_capacitance -violators
+
+# slew at the SRAM inputs by corner
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams [$inst getName]
+    }
+}
+foreach corner {slow fast} {
+    with_output_to_variable violators {report_check_types -max_slew -corner $corner -violators}
+    puts $violators
+    set sram_violations 0
+    foreach line [split $violators \n] {
+        if {[regexp {^(\S+)/} $line -> inst] && [lsearch -exact $srams $inst] >= 0} {
+            incr sram_violations
+        }
+    }
+    puts "final: corner $corner, SRAM pins over their slew limit: $sram_violations"
+}
 report_utilization final

@@ -54,6 +54,11 @@ set before [cell_count]
 repair_timing -hold -hold_margin $hold_margin
 puts "repair: hold repair added [expr {[cell_count] - $before}] cells"
 
+# electrical limits after timing repair
+set before [cell_count]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+puts "repair: repair_design after timing repair added [expr {[cell_count] - $before}] cells"
+
 # legalization
 detailed_placement
 improve_placement
