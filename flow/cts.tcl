@@ -129,8 +129,11 @@ set_dont_touch [get_cells $trunk_buffers]
 
 # register trees
 # hclk has its pin beside the AHB block and reaches nothing else, so its tree stays local.
+# No clock net gets a wide-spacing rule. With one, a trunk wire on Metal4 needs both
+# neighbouring tracks free as well, and under dense Metal4 signal runs the router reached
+# four trunk buffers through Metal2 and Metal3 jogs up to 2.2 um from their pins.
 clock_tree_synthesis -buf_list $tree_cells -sink_clustering_size $leaf_fanout \
-    -max_skew $max_skew -max_sink_slew $max_sink_slew
+    -max_skew $max_skew -max_sink_slew $max_sink_slew -apply_ndr none
 report_cts
 
 estimate_parasitics -placement
