@@ -9,7 +9,7 @@ SYNTH_DIR   := build/synth
 SIGNOFF_DIR := build/signoff
 NETLIST     := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth early validate signoff-design signoff-function signoff bench xcheck xcheck-bad ci clean-synth record-picture
+.PHONY: all synth early validate signoff-design signoff-function signoff signoff-layout bench xcheck xcheck-bad ci clean-synth record-picture
 
 all: synth
 
@@ -36,7 +36,7 @@ signoff-design:
 	signoff run $(CONFIG) --only lock,design --out $(SIGNOFF_DIR)/design
 
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
 
 signoff:
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/full
@@ -87,8 +87,15 @@ xcheck-bad:
 	@echo "xcheck-bad: failed as expected"
 
 # continuous integration
+# the routed layout's own checks: legal placement and macros, supplies, routing with the
+# router's rules, antennas, slack and electrical limits in both modes
+signoff-layout: build/layout/vtu_final.odb
+	signoff run $(CONFIG) --only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,constrained,sdc,exceptions \
+		--out $(SIGNOFF_DIR)/layout
+
 ci:
-	$(MAKE) --keep-going validate signoff-function synth layout-ci early
+	$(MAKE) --keep-going validate signoff-function xcheck xcheck-bad synth layout-ci early \
+		route rules-report rules-report-bad equiv-ci signoff-layout
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)

@@ -77,5 +77,10 @@ from = ["u_rsp_fifo.g_entry*.data_q"]
 gated_by = ["u_rsp_fifo.u_wptr_sync.stage2_q"]
 reason = "response queue entries are read through a mux that the read pointer selects, and the read pointer advances only up to the synchronized write pointer"
 
+# The extra rules of the kit's deck are left out, as a release run of over 10,000 cells
+# leaves them out. Over this 7 mm2 die they ran for more than half an hour per part.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload,seed=1"
