@@ -23,6 +23,13 @@ name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 5.0]
 
+# AHB-Lite: the slave treats a SEQ transfer as a NONSEQ one, so only htrans[1] separates a
+# transfer from IDLE and BUSY
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave needs only htrans[1]; SEQ and NONSEQ transfers are handled alike"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -40,12 +47,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after the first placement"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "hresetn"]
-reason = "with scan_mode high the reset synchronizers are bypassed, so the reset pins drive the registers of both domains directly"
 
 [[crossing]]
 scheme = "reset"
