@@ -135,6 +135,7 @@ set_dont_touch [get_cells $trunk_buffers]
 clock_tree_synthesis -buf_list $tree_cells -sink_clustering_size $leaf_fanout \
     -max_skew $max_skew -max_sink_slew $max_sink_slew -apply_ndr none
 report_cts
+regroup_channel_cells
 
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -49,6 +49,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+regroup_channel_cells
 
 # Timing repair sizes drivers down and adds cells after the electrical repair, which left
 # an action SRAM address pin over its slew limit, so the electrical repair runs again.

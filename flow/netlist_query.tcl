@@ -159,3 +159,153 @@ proc first_stage {inst clock} {
     set source [data_source $inst]
     return [expr {$source in {port tie none} || ($source in $::scan_clocks && $source ne $clock)}]
 }
+
+# input pins on the nets that an instance drives
+proc driven_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {$load ne $iterm && [$load isInputSignal]} {
+                lappend pins $load
+            }
+        }
+    }
+    return $pins
+}
+
+# channel group of each SRAM, the one that holds most of the tie cells on its pins
+proc sram_channels {} {
+    set votes [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL" || ![is_tie_master [$inst getMaster]]} {
+            continue
+        }
+        foreach load [driven_pins $inst] {
+            set owner [$load getInst]
+            if {[[$owner getMaster] isBlock]} {
+                dict incr votes [list [$owner getName] $group]
+            }
+        }
+    }
+    set channels [dict create]
+    set best [dict create]
+    dict for {key count} $votes {
+        lassign $key name group
+        if {![dict exists $best $name] || $count > [dict get $best $name]} {
+            dict set best $name $count
+            dict set channels $name $group
+        }
+    }
+    return $channels
+}
+
+# channel group of one pin: a grouped cell's own group, or for an SRAM pin the channel
+# that the SRAM faces
+proc pin_channel {iterm channels} {
+    set owner [$iterm getInst]
+    if {[[$owner getMaster] isBlock]} {
+        if {[dict exists $channels [$owner getName]]} {
+            return [dict get $channels [$owner getName]]
+        }
+        return NULL
+    }
+    return [$owner getGroup]
+}
+
+# Repairs replace tie cells and add buffers, and the new cells belong to no group. The
+# legalizer keeps such a cell out of the channels, so it stood below the SRAM band, and
+# every tie wire or buffered channel net ran down through the channel mouth and back.
+# Tie cells, buffers and inverters are taken in chains: a chain whose outside pins all
+# meet one channel joins that channel's group and moves to the middle of those pins,
+# which for a tie cell is beside its SRAM.
+proc regroup_channel_cells {} {
+    set block [ord::get_db_block]
+    set channels [sram_channels]
+    set candidates [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst getGroup] ne "NULL" || [$master isBlock]} {
+            continue
+        }
+        set inputs 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr inputs
+            }
+        }
+        if {$inputs <= 1} {
+            dict set candidates $inst 1
+        }
+    }
+    set seen [dict create]
+    set moved 0
+    foreach start [dict keys $candidates] {
+        if {[dict exists $seen $start]} {
+            continue
+        }
+        dict set seen $start 1
+        set chain {}
+        set front [list $start]
+        set groups {}
+        set outside {}
+        while {[llength $front]} {
+            set inst [lindex $front end]
+            set front [lrange $front 0 end-1]
+            lappend chain $inst
+            foreach iterm [$inst getITerms] {
+                if {[set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {[llength [$net getBTerms]]} {
+                    lappend groups NULL
+                }
+                foreach other [$net getITerms] {
+                    set owner [$other getInst]
+                    if {$owner eq $inst} {
+                        continue
+                    }
+                    if {[dict exists $candidates $owner]} {
+                        if {![dict exists $seen $owner]} {
+                            dict set seen $owner 1
+                            lappend front $owner
+                        }
+                        continue
+                    }
+                    set group [pin_channel $other $channels]
+                    if {$group ni $groups} {
+                        lappend groups $group
+                    }
+                    lappend outside $other
+                }
+            }
+        }
+        set groups [lsort -unique $groups]
+        if {![llength $outside] || [llength $groups] != 1 || $groups eq "NULL"} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $outside {
+            set box [$iterm getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set area [lindex [[$groups getRegion] getBoundaries] 0]
+        foreach inst $chain {
+            $groups addInst $inst
+            set master [$inst getMaster]
+            set x [expr {$sum_x / [llength $outside] - [$master getWidth] / 2}]
+            set y [expr {$sum_y / [llength $outside] - [$master getHeight] / 2}]
+            set x [expr {max([$area xMin], min([$area xMax] - [$master getWidth], $x))}]
+            set y [expr {max([$area yMin], min([$area yMax] - [$master getHeight], $y))}]
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    puts "channel cells: $moved tie cells, buffers and inverters rejoin the channel that all their chains meet"
+    return $moved
+}

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/netlist_query.tcl
 source flow/layout_report.tcl
 source rules/padding.tcl
 source rules/clock_layers.tcl
@@ -46,6 +47,7 @@ insert_buffer -buffer_cell $input_driver -net [get_nets scan_mode] -location [li
 
 estimate_parasitics -placement
 repair_design
+regroup_channel_cells
 
 report_utilization place
 write_db $::env(LAYOUT_OUT)

@@ -55,6 +55,7 @@ repair_timing -hold -hold_margin $hold_margin
 puts "repair: hold repair added [expr {[cell_count] - $before}] cells"
 
 # electrical limits after timing repair
+regroup_channel_cells
 set before [cell_count]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 puts "repair: repair_design after timing repair added [expr {[cell_count] - $before}] cells"
