@@ -13,7 +13,7 @@ rules-report: $(LAYOUT_DIR)/vtu_final.odb scripts/rules_report.tcl $(LAYOUT_COMM
 		$(PNR_CMD) scripts/rules_report.tcl < /dev/null > $(LAYOUT_DIR)/logs/rules_report.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|INFO|rules_report)' $(LAYOUT_DIR)/logs/rules_report.log; \
 		grep -q '^rules_report:' $(LAYOUT_DIR)/logs/rules_report.log || tail -3 $(LAYOUT_DIR)/logs/rules_report.log; \
-		exit $$status
+		scripts/open_items.sh rules_report $(LAYOUT_DIR)/logs/rules_report.log $$status
 
 rules-report-bad: $(LAYOUT_DIR)/vtu_final.odb scripts/rules_report.tcl $(LAYOUT_COMMON) $(LAYOUT_TIMING) \
 		tests/cases/rules_bad/edit.tcl

@@ -70,8 +70,9 @@ $(LAYOUT_DIR)/vtu_place.png: flow/picture.tcl $(LAYOUT_DIR)/6_dplace.odb
 # must fail on the pin, orientation, padding and layer checks
 layout-check: $(LAYOUT_DIR)/6_dplace.odb scripts/check_floorplan.tcl
 	CHECK_DB=$(LAYOUT_DIR)/6_dplace.odb CHECK_SETTINGS=flow/settings.tcl \
-		$(PNR_CMD) scripts/check_floorplan.tcl < /dev/null | grep -E '^(PASS|FAIL|INFO|check_floorplan)'; \
-		exit $${PIPESTATUS[0]}
+		$(PNR_CMD) scripts/check_floorplan.tcl < /dev/null > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(LAYOUT_DIR)/logs/check_floorplan.log; \
+		scripts/open_items.sh check_floorplan $(LAYOUT_DIR)/logs/check_floorplan.log $$status
 
 layout-check-bad: $(LAYOUT_DIR)/6_dplace.odb scripts/check_floorplan.tcl \
 		tests/cases/floorplan_bad/settings.tcl tests/cases/floorplan_bad/edit.tcl
