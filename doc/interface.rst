@@ -504,7 +504,11 @@ transfer gets OKAY, or a two-cycle ERROR response (``hresp`` high with
   the core domain enters reset. A waiting write is then not queued.
 
 ``hrdata`` is zero except in the last cycle of a read with OKAY. IDLE and
-BUSY transfers get OKAY with no wait states.
+BUSY transfers get OKAY with no wait states. With no transfer in its data
+phase, ``hreadyout`` is high and ``hresp`` low. An ERROR response starts
+in the first data-phase cycle, with no wait states before it. ``STATUS``
+bit 1 reads 1 only when the command queue and the slave's command register
+are both empty.
 
 Clocks and resets
 -----------------
@@ -546,16 +550,18 @@ within 2 ns of each other, because their overlap clears the queue pointers.
      - ``*_act_valid`` and every action output go low at once. Keys are
        ignored. ``CTRL``, ``TPID``, ``ROOT``, ``PROFILE``, ``PCP``,
        ``L2`` and ``SPILL`` are cleared, as are the staging buffers.
-       The SRAM tables keep their contents, also when the reset falls
-       during a write. Queued commands are discarded.
+       The SRAM tables keep their contents. A word being written when the
+       reset falls holds either its old or its new value, never a mix.
+       Queued commands are discarded.
      - From the third ``hclk`` edge after ``core_rst_n`` falls, a waiting
        read or write ends with ERROR, and new accesses to core registers get
-       ERROR. ``STATUS`` bit 0 reads 1.
+       ERROR. ``STATUS`` bit 0 reads 1. An access whose data returned
+       before that edge may still end with OKAY.
    * - ``hresetn`` low
      - Lookups go on. Commands queued or waiting for a slot are discarded.
-       A command already in a pipeline is carried out; a read's response
-       is dropped. The staging buffers are cleared. Tables keep their
-       contents.
+       A command already in a pipeline is carried out, a commit with the
+       staging words it was issued with, and a read's response is dropped.
+       The staging buffers are then cleared. Tables keep their contents.
      - The slave is reset. A transfer in progress is abandoned.
    * - both low
      - as above
