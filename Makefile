@@ -95,7 +95,7 @@ signoff-layout: build/layout/vtu_final.odb
 
 ci:
 	$(MAKE) --keep-going validate signoff-function xcheck xcheck-bad synth layout-ci early \
-		route rules-report rules-report-bad equiv-ci signoff-layout
+		route rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci signoff-layout
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)

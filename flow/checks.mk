@@ -29,3 +29,25 @@ rules-report-bad: $(LAYOUT_DIR)/vtu_final.odb scripts/rules_report.tcl $(LAYOUT_
 				echo "rules-report-bad: $$name could not be evaluated"; exit 1; fi; \
 		done; \
 		echo "rules-report-bad: failed as expected"
+
+# no register in the fan-in of an SRAM's enables, address or data has an asynchronous reset,
+# and a copy with one such register reset from the core reset pin must fail
+.PHONY: sram-reset-check sram-reset-check-bad
+sram-reset-check sram-reset-check-bad: PNR_THREADS = $(LAYOUT_THREADS)
+sram-reset-check sram-reset-check-bad: SHELL := /bin/bash
+
+sram-reset-check: $(LAYOUT_DIR)/vtu_final.odb scripts/sram_reset_check.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
+	CHECK_DB=$(LAYOUT_DIR)/vtu_final.odb $(PNR_CMD) scripts/sram_reset_check.tcl < /dev/null \
+		> $(LAYOUT_DIR)/logs/sram_reset_check.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|sram_reset_check)' $(LAYOUT_DIR)/logs/sram_reset_check.log; \
+		scripts/open_items.sh sram_reset_check $(LAYOUT_DIR)/logs/sram_reset_check.log $$status
+
+sram-reset-check-bad: $(LAYOUT_DIR)/vtu_final.odb scripts/sram_reset_check.tcl tests/cases/sram_reset_bad/edit.tcl
+	@mkdir -p $(LAYOUT_DIR)/logs
+	CHECK_DB=$(LAYOUT_DIR)/vtu_final.odb CHECK_EDIT=tests/cases/sram_reset_bad/edit.tcl \
+		$(PNR_CMD) scripts/sram_reset_check.tcl < /dev/null > $(LAYOUT_DIR)/logs/sram_reset_check_bad.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|sram_reset_check)' $(LAYOUT_DIR)/logs/sram_reset_check_bad.log; \
+		if [ $$status -eq 0 ]; then echo "sram-reset-check-bad: the spoiled layout passed"; exit 1; fi; \
+		grep -q '^FAIL sram_reset: 1 registers with an asynchronous reset' $(LAYOUT_DIR)/logs/sram_reset_check_bad.log; \
+		echo "sram-reset-check-bad: failed as expected"
