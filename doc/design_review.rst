@@ -7,7 +7,7 @@ the requirements. Each finding below gives a failing case that was worked
 through, and the plan was changed as stated. Findings N1 and N2 came up
 while the interface specification was written. The last column names the
 test or run that covers each one. Bench runs are those of the top-level
-testbench (Lutetium-VTU testbench, Runs).
+testbench, named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +51,9 @@ testbench (Lutetium-VTU testbench, Runs).
      - medium
      - Every core register that feeds an SRAM pin is reset synchronously
        (see S1, which extends this to the whole core domain).
-     - bench run ``resets``: core reset during table writes, then every
-       written word read back; structure report of the final netlist
+     - bench run ``resets`` (part ``core``): core reset during table
+       writes, then every written word read back; ``make
+       sram-reset-check`` on the routed netlist
    * - R4
      - After reset with no key, the S11 output registers are clock-gated
        shut and not reset, so ``act_hit``, ``act_op`` and ``act_ptr`` stay
@@ -124,8 +125,9 @@ testbench (Lutetium-VTU testbench, Runs).
        that pushes into the queue resets synchronously. Pointers are
        touched only by the combined reset of both domains.
      - bench run ``resets``: core reset at random phases during table
-       writes, every SRAM word read back; structure of the netlist (no
-       asynchronous reset on registers in the fan-in of an SRAM pin)
+       writes, every SRAM word read back; ``make sram-reset-check``, which
+       finds no asynchronous reset on the 1,050 registers in the fan-in of
+       the SRAM inputs of the routed netlist
    * - S2
      - The core reset reaches running AHB logic through a reset
        synchronizer whose output asserts at once, in the setup window of an
