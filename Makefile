@@ -38,8 +38,13 @@ signoff-design:
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
 
-signoff:
-	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/full
+# the whole sign-off from a clean checkout: the layout to GDS, the project's own checks, then
+# every check of the sign-off command; it fails if either part fails
+signoff: build/layout/vtu_final.gds
+	status=0; \
+	$(MAKE) --keep-going xcheck bench layout-check rules-report sram-reset-check equiv || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/full || status=1; \
+	exit $$status
 
 # testbench runs
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
