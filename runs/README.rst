@@ -50,3 +50,43 @@ ideal and wires are estimated from the placement.
      - 
      - 
      - 2,192,895
+   * - r04
+     - 3145f11
+     - GDS, sign-off run 1
+     - +0.17 (routed estimate)
+     - 0.000
+     - +1.38
+     - +0.06 ns fast
+     - 47 tracks
+     - 0
+     - 2,290,689 before fill
+   * - run 2
+     - 4a18e14 to 82004d4
+     - GDS, sign-off run 2
+     - +0.218 (sign-off)
+     - 0.000
+     - met
+     - +0.084 ns (sign-off)
+     - not recorded
+     - 0
+     - 2,321,670 (sign-off)
+   * - CI rehearsal
+     - 843ecbb
+     - GDS, layout sign-off checks
+     - +0.099 (sign-off)
+     - 0.000
+     - met
+     - +0.090 ns (sign-off)
+     - not recorded
+     - 0
+     - 2,325,900 (sign-off)
+   * - r06
+     - 411abe9
+     - GDS, rules report
+     - +0.064 (routed estimate)
+     - 0.000
+     - +1.11
+     - met at the flow's fast corner
+     - 42 tracks
+     - 0
+     - 2,296,885 after repair
