@@ -104,7 +104,10 @@ Lines from sign-off run 2::
    OPEN  electrical   17 of 19 items passed
            fail slew/func/slow_1p08V_125C: ... u_ig.u_resolve.u_action_ram.u_macro/A_ADDR[3] 0.6967 ns (at most 0.5952)
 
-The antenna faults of run 2 were not seen on the r06 layout, where the
-routed layout's check in CI passes.
+The CI rehearsal's layout (commit ``843ecbb``) passed the antenna check.
+On r06 one of the two nets of run 2 still fails (``A_ADDR[3]`` of egress
+lane 1, ratio 250.89 against 200), although the flow's own antenna check
+after detailed routing finds none. It stands in the pending list. Gate
+simulation, power and the electrical limits pass on r06.
 
 .. image:: img/r06_placed.png
