@@ -30,3 +30,6 @@ SYNTH_SUMMARY  = grep -E '\[FLOW-04[0-2]\]'
 
 # the four-state check after reset, with the kit's behavioural SRAM model
 SIM_FOUR_STATE = $(SIM_CMD) -DFUNCTIONAL --seed 1 --top
+
+# a gate netlist from X with the kit's cell models, their timing left out
+SIM_GATES      = $(SIM_CMD) -nospecify -DFUNCTIONAL --seed 1 --top
