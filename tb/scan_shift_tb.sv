@@ -68,7 +68,7 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
-  int shared_edges;
+  int joint_edges;
   int alone_edges [string];
   int edges [CHAINS];
   int shifts [CHAINS];
@@ -166,29 +166,29 @@ module scan_shift_tb;
     for (int index = length - 1; index < edges[chain]; index++) begin
       if (received[chain][index] !== sent[chain][index + 1 - length]) begin
         return $sformatf("pattern lost after edge %0d%s", index + 1,
-                         index < shared_edges ? "" : $sformatf(", %s pulsing alone", CHAIN_CLOCK[chain]));
+                         index < joint_edges ? "" : $sformatf(", %s pulsing alone", CHAIN_CLOCK[chain]));
       end
     end
     return "no difference found";
   endfunction
 
   initial begin
-    shared_edges = PATTERN_BITS;
+    joint_edges = PATTERN_BITS;
     alone_edges["core_clk"] = ALONE_EXTRA;
     alone_edges["hclk"] = ALONE_EXTRA;
     foreach (CHAIN_LENGTH[chain]) begin
-      shared_edges = larger(shared_edges, CHAIN_LENGTH[chain] + PATTERN_BITS);
+      joint_edges = larger(joint_edges, CHAIN_LENGTH[chain] + PATTERN_BITS);
       alone_edges[CHAIN_CLOCK[chain]] = larger(alone_edges[CHAIN_CLOCK[chain]], CHAIN_LENGTH[chain] + ALONE_EXTRA);
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
-      edges[chain] = shared_edges + alone_edges[CHAIN_CLOCK[chain]];
+      edges[chain] = joint_edges + alone_edges[CHAIN_CLOCK[chain]];
       build_stream(chain);
       received[chain] = new[edges[chain]];
     end
 
     // Both clocks shift together first. Then each clock shifts alone, long enough to flush
     // its longest chain, so that a flop on the other clock stops its chain.
-    for (int index = 0; index < shared_edges; index++) shift_cycle(1, 1);
+    for (int index = 0; index < joint_edges; index++) shift_cycle(1, 1);
     for (int index = 0; index < alone_edges["core_clk"]; index++) shift_cycle(1, 0);
     for (int index = 0; index < alone_edges["hclk"]; index++) shift_cycle(0, 1);
 
