@@ -51,3 +51,19 @@ sram-reset-check-bad: $(LAYOUT_DIR)/vtu_final.odb scripts/sram_reset_check.tcl t
 		if [ $$status -eq 0 ]; then echo "sram-reset-check-bad: the spoiled layout passed"; exit 1; fi; \
 		grep -q '^FAIL sram_reset: 1 registers with an asynchronous reset' $(LAYOUT_DIR)/logs/sram_reset_check_bad.log; \
 		echo "sram-reset-check-bad: failed as expected"
+
+# the ir check's feed points in the sign-off configuration are a copy of those that the
+# power grid stage writes, and a copy with one point moved must fail the comparison
+.PHONY: power-sources-check power-sources-check-bad
+
+power-sources-check: $(LAYOUT_DIR)/3_pdn.odb
+	cmp $(LAYOUT_DIR)/pdn_sources.toml signoff/power_sources.toml \
+		|| { echo "power-sources-check: signoff/power_sources.toml differs from the grid's feed points"; exit 1; }
+	@echo "power-sources-check: pass"
+
+power-sources-check-bad: $(LAYOUT_DIR)/3_pdn.odb tests/cases/power_sources_bad/move_point.sed
+	@mkdir -p $(LAYOUT_DIR)/logs
+	sed -f tests/cases/power_sources_bad/move_point.sed signoff/power_sources.toml > $(LAYOUT_DIR)/logs/power_sources_bad.toml
+	if cmp -s $(LAYOUT_DIR)/pdn_sources.toml $(LAYOUT_DIR)/logs/power_sources_bad.toml; then \
+		echo "power-sources-check-bad: the moved point passed"; exit 1; fi
+	@echo "power-sources-check-bad: failed as expected"

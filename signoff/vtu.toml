@@ -1,4 +1,4 @@
-include = "signoff/vtu.limits.toml"
+include = ["signoff/vtu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
