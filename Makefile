@@ -42,7 +42,8 @@ signoff-function:
 # every check of the sign-off command; it fails if either part fails
 signoff: build/layout/vtu_final.gds
 	status=0; \
-	$(MAKE) --keep-going xcheck bench layout-check rules-report sram-reset-check equiv || status=1; \
+	$(MAKE) --keep-going xcheck bench layout-check rules-report sram-reset-check equiv \
+		scan-shift clock-report power-sources-check || status=1; \
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/full || status=1; \
 	exit $$status
 
@@ -100,7 +101,9 @@ signoff-layout: build/layout/vtu_final.odb
 
 ci:
 	$(MAKE) --keep-going validate signoff-function xcheck xcheck-bad synth layout-ci early \
-		route rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci signoff-layout
+		route rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci \
+		scan-shift scan-shift-bad clock-report clock-report-bad power-sources-check power-sources-check-bad \
+		signoff-layout
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
@@ -112,3 +115,5 @@ RUN ?= latest
 record-picture: build/layout/vtu_place.png
 	convert $< -resize 900x -colors 64 runs/img/$(RUN)_placed.png
 include flow/equiv.mk
+include flow/scan_check.mk
+include flow/clock_report.mk

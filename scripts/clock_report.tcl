@@ -25,17 +25,15 @@ read_sdc $::env(CLOCK_SDC)
 # The extracted figures reach timing only through a SPEF, which is read back and removed.
 # The rules hold one process corner, so every corner sees the same wire RC.
 set rc_rules $::env(CLOCK_RC_RULES)
-if {$rc_rules ne ""} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $::env(CLOCK_SPEF)
-    read_spef $::env(CLOCK_SPEF)
-    file delete $::env(CLOCK_SPEF)
-    set parasitics "extracted from the routed wires with $rc_rules"
-} else {
-    estimate_parasitics -global_routing
-    set parasitics "estimated on the global route, as no extraction rules were given"
+if {$rc_rules eq "" || ![file readable $rc_rules]} {
+    error "no extraction rules at '$rc_rules'"
 }
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $rc_rules
+write_spef $::env(CLOCK_SPEF)
+read_spef $::env(CLOCK_SPEF)
+file delete $::env(CLOCK_SPEF)
+set parasitics "extracted from the routed wires with $rc_rules"
 puts "INFO parasitics: $corner corner, $parasitics"
 
 # Extraction refuses a layout with unrouted or overlapping cells, so a spoiled copy is
