@@ -28,8 +28,10 @@ apply_padding
 # the detailed router. Over the SRAMs only Metal5 is open and its reserved tracks are
 # obstructions already, so the upper layers get a light cut. Heavier cuts on Metal2 and
 # Metal3 (0.65 and 0.5) put up to 581 tracks over the cut capacity at the mouths of the
-# lane channels.
-set_global_routing_layer_adjustment Metal2 0.4
+# lane channels. With the SRAM input diodes, a cut of 0.4 on Metal2 left 82 tracks over
+# (run r09a) and 0.3 left 43 (run r09b); the detailed router finished both with no
+# violation.
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
@@ -59,14 +61,56 @@ check_placement -verbose
 global_route -end_incremental
 
 # antennas
+# diodes at the SRAM inputs
+# The SRAM's abstract gives an input 0.20 um2 of gate and about 14 um2 of its own metal, so
+# some 130 um of route breaks the cumulative antenna ratio of 200, and the antenna repair
+# here does not count the SRAM pin as the sign-off check does (one address net at 250.89
+# in run r06). Every signal input that a tie cell does not hold gets a diode beside its pin,
+# in the channel's group so that legalization keeps it there, once timing repair has left
+# the nets as they will be routed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_offset [expr {round(5.0 * $dbu)}]
+set diodes_placed 0
+set channels [sram_channels]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set sram_box [$inst getBBox]
+    set channel [dict get $channels [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "A_CLK"} continue
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} continue
+        set pin_box [$iterm getBBox]
+        if {[$pin_box xCenter] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xCenter]} {
+            set x [expr {[$sram_box xMin] - $diode_offset - [$diode_master getWidth]}]
+        } else {
+            set x [expr {[$sram_box xMax] + $diode_offset}]
+        }
+        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes_placed]
+        $diode setLocation $x [$pin_box yCenter]
+        $diode setPlacementStatus PLACED
+        $channel addInst $diode
+        [$diode findITerm A] connect $net
+        incr diodes_placed
+    }
+}
+puts "groute: $diodes_placed diodes at SRAM inputs"
+
+global_route -start_incremental
 set diodes [repair_antennas sg13g2_antennanp -ratio_margin 30]
 puts "groute: [llength $diodes] antenna diodes"
-if {[llength $diodes]} {
-    detailed_placement
-    check_placement -verbose
-    global_route -start_incremental
-    global_route -end_incremental
-}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
 check_antennas -report_file $report_dir/groute_antennas.rpt
 
 # timing on the global routes
