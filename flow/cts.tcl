@@ -3,6 +3,7 @@ source flow/netlist_query.tcl
 source flow/layout_report.tcl
 source rules/padding.tcl
 source rules/clock_layers.tcl
+source flow/clock_targets.tcl
 
 set_thread_count $::env(LAYOUT_THREADS)
 foreach lib $slow_libs {
@@ -11,7 +12,12 @@ foreach lib $slow_libs {
 read_db $::env(LAYOUT_IN)
 read_sdc $::env(LAYOUT_SDC)
 set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+
+# Leaf nets, which carry most of the tree's wire, route on Metal2 and Metal3. Estimated on
+# Metal5, whose capacitance per micron is about half theirs, the SRAM lead read 1.00 ns at
+# the tree and 1.15 ns once routed (run r06). Estimated on Metal3 it came to 1.02 to
+# 1.14 ns once routed (run r09b).
+set_wire_rc -clock -layer Metal3
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers
@@ -28,9 +34,9 @@ set branch_cell sg13g2_buf_8
 set sram_delay_cell sg13g2_buf_4
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_fanout 8
-set max_skew 0.20
+# The tree builder keeps 0.05 ns of the skew limit for the scatter that routing adds.
+set max_skew [expr {$skew_limit - 0.05}]
 set max_sink_slew 0.22
-set sram_lead_target 1.0
 set sram_lead_tolerance 0.08
 
 proc pin_centre {iterm} {
@@ -143,8 +149,9 @@ set_propagated_clock [all_clocks]
 
 # rise arrival at a clock pin, midway between early and late
 proc clock_arrival {pin} {
-    with_output_to_variable text {report_arrival -digits 6 $pin}
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
         error "cts: no core_clk arrival at [get_full_name $pin]"
     }
     return [expr {($early + $late) / 2}]
@@ -161,9 +168,9 @@ proc mean_arrival {pins} {
 # core_clk latencies at the registers, SRAMs left out
 proc register_latencies {} {
     set latencies {}
-    dict for {pin latency} [lindex [::clock_arrival::sinks core_clk] 1] {
-        if {![string match */A_CLK [get_full_name $pin]]} {
-            lappend latencies $latency
+    foreach pin [all_registers -clock_pins -clock core_clk] {
+        if {[get_property [get_property $pin instance] ref_name] ne $::sram_master} {
+            lappend latencies [clock_arrival $pin]
         }
     }
     return $latencies
@@ -202,7 +209,7 @@ foreach side {west east} {
     set x [set ${side}_x]
     set lead [sram_lead $srams]
     set delays 0
-    while {$lead > $sram_lead_target + $sram_lead_tolerance && $delays < 8} {
+    while {$lead > $lead_target + $sram_lead_tolerance && $delays < 8} {
         place_buffer $sram_delay_cell clk_sram_${side}_delay$delays \
             [list $x [expr {$branch_y - 10.0 * ($delays + 1)}]] [list [input_pin [set ${side}_branch]]]
         incr delays

@@ -9,7 +9,7 @@ LAYOUT_THREADS ?= 8
 OPENROAD       ?= openroad
 
 LAYOUT_COMMON := flow/settings.tcl flow/netlist_query.tcl flow/layout_report.tcl \
-	rules/padding.tcl rules/clock_layers.tcl rules/reserved_tracks.tcl tools/tools.mk
+	rules/padding.tcl rules/clock_layers.tcl rules/reserved_tracks.tcl flow/clock_targets.tcl tools/tools.mk
 LAYOUT_TIMING := $(LAYOUT_SDC) constraints/vtu.sdc
 
 LAYOUT_STAGES := 2_floorplan 3_scan 3_pdn 4_place 5_stitch 6_dplace

@@ -21,7 +21,7 @@ read_db $::env(LAYOUT_IN)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+set_wire_rc -clock -layer Metal3
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers
