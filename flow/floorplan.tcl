@@ -56,10 +56,16 @@ if {[llength $sram_list] != 12} {
     error "floorplan: [llength $sram_list] instances of $sram_master, 12 expected"
 }
 
-# The outline follows the netlist until RTL freeze, when it becomes fixed numbers.
+# outline
+# The core is fixed since RTL freeze. The size that the netlist asks for is still printed,
+# so that a later netlist can be seen to drift from the frozen outline.
 set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
-set core_sites [expr {round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set netlist_sites [expr {round(sqrt($core_area * $aspect_ratio) / $site_width)}]
+set netlist_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+puts [format "floorplan: the netlist at %.2f utilization and %.1f:1 asks for %d rows of %d sites, frozen at %d rows of %d sites" \
+    $target_utilization $aspect_ratio $netlist_rows $netlist_sites $frozen_core_rows $frozen_core_sites]
+set core_sites $frozen_core_sites
+set core_rows $frozen_core_rows
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set margin_x [expr {$core_margin_sites * $site_width}]

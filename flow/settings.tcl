@@ -13,6 +13,11 @@ set top vtu
 set target_utilization 0.56
 set aspect_ratio 1.6
 
+# The outline was fixed at RTL freeze, from the scan-replaced netlist and the SRAMs at the
+# target utilization and aspect ratio (core 3329.28 x 2079.00 um, die 3360.00 x 2109.24 um).
+set frozen_core_sites 6936
+set frozen_core_rows 550
+
 # The core stands 32 sites (15.36 um) in from the west and east die edges and 4 rows
 # (15.12 um) in from the south and north ones, so that it stays on the placement grid.
 # The strip lets the pins' wires spread along the edge before they reach the rows, and
