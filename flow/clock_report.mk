@@ -3,7 +3,7 @@ CLOCK_DIR      ?= build/clock_report
 CLOCK_CORNERS  := slow typical fast
 CLOCK_THREADS  := 4
 CLOCK_TARGETS  := flow/clock_targets.tcl
-CLOCK_RC_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+CLOCK_RC_RULES ?= $(LAYOUT_RC_RULES)
 CLOCK_INPUTS   := $(LAYOUT_DIR)/vtu_final.odb scripts/clock_report.tcl $(CLOCK_TARGETS) \
 	flow/settings.tcl flow/netlist_query.tcl $(LAYOUT_TIMING)
 

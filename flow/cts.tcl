@@ -13,11 +13,11 @@ read_db $::env(LAYOUT_IN)
 read_sdc $::env(LAYOUT_SDC)
 set_wire_rc -signal -layer Metal3
 
-# Leaf nets, which carry most of the tree's wire, route on Metal2 and Metal3. Estimated on
-# Metal5, whose capacitance per micron is about half theirs, the SRAM lead read 1.00 ns at
-# the tree and 1.15 ns once routed (run r06). Estimated on Metal3 it came to 1.02 to
-# 1.14 ns once routed (run r09b).
+# Estimated on Metal5 alone, the SRAM lead read 1.00 ns at the tree and 1.15 ns once
+# routed (run r06), and the register spread 0.13 and 0.27 ns. With the estimates taken
+# from the extraction rules, the lead came to 1.02 to 1.06 ns once routed (run r10).
 set_wire_rc -clock -layer Metal3
+source $::env(LAYOUT_ESTIMATE_HOOK)
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers

@@ -17,6 +17,7 @@ foreach lib $::env(LAYOUT_FAST_LIBS) {
 read_db $::env(LAYOUT_IN)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
+source $::env(LAYOUT_ESTIMATE_HOOK)
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers

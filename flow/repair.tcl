@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal3
+source $::env(LAYOUT_ESTIMATE_HOOK)
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers
