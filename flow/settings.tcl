@@ -35,7 +35,8 @@ set min_pair_gap 10.0
 # of its sites.
 set channel_track_share 0.5
 set channel_density 0.5
-set hold_cells_per_data_pin [expr {800.0 / 768.0}]
+set sram_hold_budget 800
+set hold_cells_per_data_pin [expr {$sram_hold_budget / 768.0}]
 set hold_cell sg13g2_dlygate4sd3_1
 set input_driver sg13g2_buf_2
 

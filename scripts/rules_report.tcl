@@ -17,7 +17,7 @@ set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
-set sections {clock_layers reserved_tracks padding}
+set sections {clock_layers reserved_tracks padding hold_budget}
 set reported {}
 proc um {value} {
     return [format %.3f [expr {double($value) / $::dbu}]]
@@ -438,6 +438,79 @@ check padding {
         append detail ", such as [lindex $faults 0]"
     }
     result padding [expr {$checked > 0 && ![llength $faults] && !$off_row}] $detail
+}
+
+# hold cells into the SRAMs
+# Hold repair cells are counted on the way back from each SRAM signal input through
+# single-input cells to the register or port that drives it, against the cells budgeted
+# in the channels. Hold cells elsewhere are reported by kind.
+proc single_input {inst} {
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            incr inputs
+        } elseif {[$iterm isOutputSignal]} {
+            incr outputs
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1 && ![is_register [$inst getMaster]]}]
+}
+proc is_register {master} {
+    return [expr {[$master isBlock] || [$master isSequential]}]
+}
+check hold_budget {
+    set sram_hold [dict create]
+    set sram_pins 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+                continue
+            }
+            incr sram_pins
+            set steps 0
+            while {[set driver [net_driver $net]] ne "" && $steps < 100} {
+                set cell [$driver getInst]
+                if {![single_input $cell]} {
+                    break
+                }
+                if {[string match hold* [$cell getName]]} {
+                    dict set sram_hold [$cell getName] 1
+                }
+                foreach input [$cell getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        set net [$input getNet]
+                    }
+                }
+                incr steps
+            }
+        }
+    }
+    set scan 0
+    set other 0
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]] || [dict exists $sram_hold [$inst getName]]} {
+            continue
+        }
+        set to_scan 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[[$load getMTerm] getName] eq "SCD"} {
+                        set to_scan 1
+                    }
+                }
+            }
+        }
+        incr [expr {$to_scan ? "scan" : "other"}]
+    }
+    puts "INFO hold_budget: $scan hold cells drive a scan input directly, $other others are on functional paths"
+    set count [dict size $sram_hold]
+    result hold_budget [expr {$sram_pins > 0 && $count <= $sram_hold_budget}] \
+        "$count hold cells on the way into $sram_pins SRAM inputs against a budget of $sram_hold_budget"
 }
 
 foreach name $sections {

@@ -56,3 +56,21 @@ dict for {edit_y edit_cells} $edit_rows {
         break
     }
 }
+
+# a hold cell ahead of an SRAM address pin, against a budget of none
+set sram_hold_budget 0
+foreach edit_inst [$edit_block getInsts] {
+    if {[[$edit_inst getMaster] isBlock]} {
+        set edit_pin [$edit_inst findITerm {A_ADDR[0]}]
+        break
+    }
+}
+set edit_net [$edit_pin getNet]
+set edit_hold [odb::dbInst_create $edit_block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] hold_spoiled]
+set edit_hold_net [odb::dbNet_create $edit_block hold_spoiled_net]
+$edit_pin disconnect
+[$edit_hold findITerm A] connect $edit_net
+[$edit_hold findITerm X] connect $edit_hold_net
+$edit_pin connect $edit_hold_net
+$edit_hold setLocation {*}[$edit_inst getLocation]
+$edit_hold setPlacementStatus PLACED
