@@ -4,6 +4,7 @@ source flow/layout_report.tcl
 source rules/padding.tcl
 source rules/clock_layers.tcl
 source flow/clock_targets.tcl
+source $::env(LAYOUT_HOOKS)
 
 set_thread_count $::env(LAYOUT_THREADS)
 foreach lib $slow_libs {
@@ -17,7 +18,7 @@ set_wire_rc -signal -layer Metal3
 # routed (run r06), and the register spread 0.13 and 0.27 ns. With the estimates taken
 # from the extraction rules, the lead came to 1.02 to 1.06 ns once routed (run r10).
 set_wire_rc -clock -layer Metal3
-source $::env(LAYOUT_ESTIMATE_HOOK)
+use_extraction_rules $::env(LAYOUT_RC_RULES)
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source rules/padding.tcl
 source rules/clock_layers.tcl
+source $::env(LAYOUT_HOOKS)
 
 set_thread_count $::env(LAYOUT_THREADS)
 foreach lib $slow_libs {

@@ -3,6 +3,7 @@ source flow/netlist_query.tcl
 source flow/layout_report.tcl
 source rules/padding.tcl
 source rules/clock_layers.tcl
+source $::env(LAYOUT_HOOKS)
 
 set_thread_count $::env(LAYOUT_THREADS)
 
@@ -17,7 +18,7 @@ foreach lib $::env(LAYOUT_FAST_LIBS) {
 read_db $::env(LAYOUT_IN)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
-source $::env(LAYOUT_ESTIMATE_HOOK)
+use_extraction_rules $::env(LAYOUT_RC_RULES)
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers

@@ -7,11 +7,11 @@ LAYOUT_SDC     ?= constraints/vtu_func.sdc
 LAYOUT_PDN     ?= flow/pdn.tcl
 LAYOUT_THREADS ?= 8
 LAYOUT_RC_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-LAYOUT_ESTIMATE_HOOK := tools/estimate.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 OPENROAD       ?= openroad
 
 LAYOUT_COMMON := flow/settings.tcl flow/netlist_query.tcl flow/layout_report.tcl \
-	rules/padding.tcl rules/clock_layers.tcl rules/reserved_tracks.tcl flow/clock_targets.tcl tools/tools.mk tools/estimate.tcl
+	rules/padding.tcl rules/clock_layers.tcl rules/reserved_tracks.tcl flow/clock_targets.tcl tools/tools.mk $(LAYOUT_HOOKS)
 LAYOUT_TIMING := $(LAYOUT_SDC) constraints/vtu.sdc
 
 LAYOUT_STAGES := 2_floorplan 3_scan 3_pdn 4_place 5_stitch 6_dplace
@@ -31,7 +31,7 @@ define layout_stage
 	@start=$$(date +%s); \
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_IN=$(2) LAYOUT_OUT=$(3) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
 	LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_RC_RULES=$(LAYOUT_RC_RULES) \
-	LAYOUT_ESTIMATE_HOOK=$(LAYOUT_ESTIMATE_HOOK) $(PNR_CMD) $(1) < /dev/null > $(LAYOUT_DIR)/logs/$(basename $(notdir $(3))).log 2>&1 \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR_CMD) $(1) < /dev/null > $(LAYOUT_DIR)/logs/$(basename $(notdir $(3))).log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/logs/$(basename $(notdir $(3))).log; exit 1; }; \
 	test -f $(3) || { echo "layout: $(1) wrote no $(3)"; exit 1; }; \
 	echo "layout: $(notdir $(3)) took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/logs/times.txt

@@ -3,6 +3,7 @@ source flow/netlist_query.tcl
 source flow/layout_report.tcl
 source rules/padding.tcl
 source rules/clock_layers.tcl
+source $::env(LAYOUT_HOOKS)
 
 set_thread_count $::env(LAYOUT_THREADS)
 
@@ -22,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal3
-source $::env(LAYOUT_ESTIMATE_HOOK)
+use_extraction_rules $::env(LAYOUT_RC_RULES)
 
 set_routing_layers -signal $signal_layers
 apply_clock_layers

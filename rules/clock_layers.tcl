@@ -73,7 +73,7 @@ proc apply_trunk_layers {} {
     if {![llength $nets]} {
         error "clock layers: no trunk net below the clock sources"
     }
-    set_net_routing -layers $::clock_route_layers [lmap net $nets {sta::db_to_sta_net $net}]
+    hold_to_layers [lmap net $nets {sta::db_to_sta_net $net}] $::clock_route_layers
     puts "clock layers: [llength $nets] trunk nets held to $::clock_route_layers"
     return $nets
 }
