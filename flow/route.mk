@@ -3,18 +3,19 @@ LAYOUT_FAST_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_std
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 export LAYOUT_FAST_LIBS
 
-ROUTE_STAGES := 7_cts 8_repair 9_groute 10_droute
+ROUTE_STAGES := 7_cts 8_repair 9_groute 10_droute 11_eco
 ROUTE_DBS    := $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_DIR)/$(stage).odb) $(LAYOUT_DIR)/vtu_final.odb
 ROUTE_COMMON := $(LAYOUT_COMMON)
 
 $(ROUTE_DBS): PNR_THREADS = $(LAYOUT_THREADS)
 
-.PHONY: cts repair groute droute route gds
+.PHONY: cts repair groute droute eco route gds
 
 cts: $(LAYOUT_DIR)/7_cts.odb
 repair: $(LAYOUT_DIR)/8_repair.odb
 groute: $(LAYOUT_DIR)/9_groute.odb
 droute: $(LAYOUT_DIR)/10_droute.odb
+eco: $(LAYOUT_DIR)/11_eco.odb
 route: $(LAYOUT_DIR)/vtu_final.odb
 gds: $(LAYOUT_DIR)/vtu_final.gds
 
@@ -30,8 +31,12 @@ $(LAYOUT_DIR)/9_groute.odb: flow/groute.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(L
 $(LAYOUT_DIR)/10_droute.odb: flow/droute.tcl $(ROUTE_COMMON) $(LAYOUT_DIR)/9_groute.odb
 	$(call layout_stage,flow/droute.tcl,$(LAYOUT_DIR)/9_groute.odb,$@)
 
-$(LAYOUT_DIR)/vtu_final.odb: flow/finish.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/10_droute.odb
-	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/10_droute.odb,$@)
+# clock skew trim on the extracted routed layout
+$(LAYOUT_DIR)/11_eco.odb: flow/eco_clock.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/10_droute.odb
+	$(call layout_stage,flow/eco_clock.tcl,$(LAYOUT_DIR)/10_droute.odb,$@)
+
+$(LAYOUT_DIR)/vtu_final.odb: flow/finish.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/11_eco.odb
+	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/11_eco.odb,$@)
 
 # The cells and SRAMs are merged from the kit's own GDS by the kit's layer map, so the
 # repository holds no copy of either.
