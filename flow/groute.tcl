@@ -30,12 +30,13 @@ apply_padding
 # the detailed router. Over the SRAMs only Metal5 is open and its reserved tracks are
 # obstructions already, so the upper layers get a light cut. Heavier cuts on Metal2 and
 # Metal3 (0.65 and 0.5) put up to 581 tracks over the cut capacity at the mouths of the
-# lane channels. With the SRAM input diodes, a cut of 0.4 on Metal2 left 82 tracks over
-# (run r09a) and 0.3 left 43 (run r09b); the detailed router finished both with no
+# lane channels. With the SRAM input diodes and a last route from scratch, cuts of 0.3,
+# 0.3 and 0.15 on Metal2 to Metal4 left 6 tracks over at those mouths (run r14), and
+# 0.25, 0.25 and 0.1 left one (run r14b); the detailed router finished both with no
 # violation.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
 
 set report_dir $::env(LAYOUT_DIR)/reports
@@ -113,6 +114,12 @@ puts "groute: [llength $diodes] antenna diodes"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+
+# final routes
+# Incremental updates reroute only the touched nets in a few passes, and left 40 to 59
+# tracks over the cut capacity at the channel mouths where a route from scratch had left
+# 6 (run r10). The guides for detailed routing come from a last route from scratch.
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 check_antennas -report_file $report_dir/groute_antennas.rpt
 
 # timing on the global routes
