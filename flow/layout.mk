@@ -37,7 +37,7 @@ define layout_stage
 	echo "layout: $(notdir $(3)) took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_DIR)/logs/times.txt
 endef
 
-.PHONY: layout layout-picture layout-check layout-check-bad layout-ci clean-layout
+.PHONY: layout layout-picture layout-picture-clock layout-check layout-check-bad layout-ci clean-layout
 
 layout: $(LAYOUT_DIR)/6_dplace.odb
 
@@ -68,6 +68,14 @@ $(LAYOUT_DIR)/vtu_place.png: flow/picture.tcl $(LAYOUT_DIR)/6_dplace.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(LAYOUT_DIR)/6_dplace.def \
 		PICTURE_OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl < /dev/null \
 		> $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+# picture of the routed design with its clock wires
+layout-picture-clock: $(LAYOUT_DIR)/vtu_clock.png
+
+$(LAYOUT_DIR)/vtu_clock.png: flow/picture.tcl $(LAYOUT_DIR)/vtu_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(LAYOUT_DIR)/vtu_final.def \
+		PICTURE_CLOCK=1 PICTURE_OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl < /dev/null \
+		> $(LAYOUT_DIR)/logs/picture_clock.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture_clock.log; exit 1; }
 
 # floorplan and scan check of the placed design, and its run on a spoiled copy, which
 # must fail on the pin, orientation, padding and layer checks
