@@ -90,3 +90,33 @@ ideal and wires are estimated from the placement.
      - 42 tracks
      - 0
      - 2,296,885 after repair
+   * - r10
+     - 5b4a278
+     - GDS, clock report
+     - +0.417 (global route estimate)
+     - 0.000
+     - +1.28
+     - met at the flow's fast corner
+     - 59 tracks
+     - 0
+     - 2,335,380 after repair
+   * - r13
+     - 70487bb
+     - GDS, sign-off timing checks
+     - met (sign-off, 36 of 36 slack items)
+     - 0.000
+     - met
+     - met (sign-off)
+     - 59 tracks
+     - 0
+     -
+   * - r14b
+     - 1417548
+     - GDS, clock report, rules report
+     - +0.244 (routed estimate)
+     - 0.000
+     - +1.28
+     - met at the flow's fast corner
+     - 1 track
+     - 0
+     - 2,369,721 after fill (cells only)
