@@ -338,8 +338,10 @@ The outline is a rectangle of 1.6:1 with the long edge south, at 56%
 utilization, counted as standard-cell and SRAM area over core area. The
 standard-cell area is taken from the scan-replaced netlist, in which every
 flop is counted as its scan twin, because scan replacement adds about
-14.5 um2 to each of about 21,600 flops. The floorplan script computes the
-outline from the netlist, and the outline is fixed at RTL freeze.
+14.5 um2 to each of about 21,600 flops. The outline was computed this
+way from the netlist of the frozen RTL and is now fixed in the floorplan
+settings. The floorplan script still prints the size that the netlist
+asks for, so that drift can be seen.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +354,10 @@ outline from the netlist, and the outline is fixed at RTL freeze.
      - (standard-cell area + SRAM area) / 0.56
    * - core width, height
      - sqrt(1.6 x core area), width / 1.6
+   * - frozen core
+     - 6,936 sites x 550 rows = 3329.28 x 2079.00 um (6.922 mm2), 56.05%
+   * - frozen die
+     - 3360.00 x 2109.24 um = 7,087,046 um2, with a 15.36 um (x) and 15.12 um (y) margin
 
 SRAM band
 ~~~~~~~~~
@@ -366,7 +372,10 @@ half and egress mirrored in the east half. From the half's outer edge
 inward the pairs are (lane 0, lane 1), (level 3, action) and (lane 2,
 lane 3). A channel holds the SRAMs' capture flops, input drivers, tie cells
 and hold delay cells, and for lane pairs the masked compares and the pair
-winner.
+winner. Every SRAM input that no tie cell holds also has an antenna diode
+beside its pin in the channel, because the SRAM abstract gives an input
+up to 14 um2 of its own metal on 0.20 um2 of gate, so that about 130 um
+of route would break the cumulative antenna ratio of 200.
 
 Main band
 ~~~~~~~~~
@@ -502,3 +511,13 @@ it from the paths into the SRAM pins.
 Every clock net whose loads are only buffers, inverters or clock gates is
 a trunk net and routes on Metal4 and Metal5 only. The leaf nets, which end
 on register and SRAM clock pins, route on any signal layer.
+
+The tree is built on wire estimates taken from the extraction rules. It
+still balances the branches behind the clock gates coarsely, and the
+leaf nets into the SRAM channels route later than it foresees, so the
+routed registers spread by 0.25 to 0.28 ns at the slow corner. A trim on
+the routed layout closes that: at the slow corner on extracted wires,
+every leaf net whose first register arrives more than 0.18 ns before the
+latest register gets a buffer ahead of its registers, where that buffer
+keeps it no later than the latest register. The changed nets are then
+routed again, the new trunk nets on Metal4 and Metal5.
