@@ -36,7 +36,7 @@ signoff-design:
 	signoff run $(CONFIG) --only lock,design --out $(SIGNOFF_DIR)/design
 
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # the whole sign-off from a clean checkout: the layout to GDS, the project's own checks, then
 # every check of the sign-off command; it fails if either part fails
