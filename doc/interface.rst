@@ -550,7 +550,8 @@ within 2 ns of each other, because their overlap clears the queue pointers.
      - ``*_act_valid`` and every action output go low at once. Keys are
        ignored. ``CTRL``, ``TPID``, ``ROOT``, ``PROFILE``, ``PCP``,
        ``L2`` and ``SPILL`` are cleared, as are the staging buffers.
-       The SRAM tables keep their contents. A word being written when the
+       The SRAM tables keep their contents, and a word never written since
+       power-up reads an undefined value. A word being written when the
        reset falls holds either its old or its new value, never a mix.
        Queued commands are discarded.
      - From the third ``hclk`` edge after ``core_rst_n`` falls, a waiting
