@@ -47,8 +47,8 @@ the touched nets in a few passes (40 to 59 tracks), where a route from
 scratch reached 6 tracks (r14). With the capacity cuts on Metal2 to
 Metal4 taken from 0.3, 0.3 and 0.15 to 0.25, 0.25 and 0.1, one track is
 over on one gcell edge at the mouth of ``u_eg`` lane0 and lane1 (r14b).
-A cut of 0.1 on Metal5 as well gave two (r14d), and 200 rounds in place
-of 100 gave one (r14c). The detailed router finished every run with no
+A cut of 0.1 on Metal5 as well gave two (r14d), 0.2 on Metal3 gave two
+(r15), and 200 rounds in place of 100 gave one (r14c). The detailed router finished every run with no
 violation.
 
 Clock skew and SRAM lead
