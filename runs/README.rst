@@ -120,3 +120,33 @@ ideal and wires are estimated from the placement.
      - 1 track
      - 0
      - 2,369,721 after fill (cells only)
+   * - sign-off run 3
+     - 1417548
+     - make signoff from a clean clone, GDS and whole sign-off run
+     - +0.521 (sign-off)
+     - 0.000
+     - met
+     - +0.050 ns (sign-off, fast)
+     - 1 track
+     - 0
+     - 2,374,696 (sign-off)
+   * - sign-off runs 4 and 5
+     - e15fa48, 556f676
+     - whole sign-off runs on the layout of run 3, with --record and without
+     - +0.521 (sign-off)
+     - 0.000
+     - met
+     - +0.050 ns (sign-off, fast)
+     - 1 track
+     - 0
+     - 2,374,696 (sign-off)
+   * - CI rehearsal 2
+     - f4972ee
+     - make ci from a clean clone, layout sign-off checks
+     - met (sign-off)
+     - 0.000
+     - met
+     - met (sign-off)
+     - 1 track
+     - 0
+     -

@@ -94,3 +94,32 @@ Not checked: the kit's extra DRC rules and metal density (left out by the
 sign-off configuration for a design of this size, and fill density is the
 chip's), the inside of the SRAM macros (the kit's black boxes), glitch
 power, and scan capture.
+
+Sign-off runs 4 and 5
+---------------------
+
+Sign-off run 4 was a whole ``signoff run signoff/vtu.toml --record`` on
+the same layout, at commit ``e15fa48``. It wrote the new figures to
+``runs/signoff.csv`` and passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS vtu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off run 5 was ``make signoff`` of commit ``556f676``, which holds the
+renewed record, in the same clone. The layout was up to date, so the
+project's own checks and the whole sign-off run ran again. The own checks
+gave the same lines as in run 3.
+
+The sign-off command then passed every check, the record included:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS vtu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: synth_cells=75935 die_area_um2=7.087e+06 cell_area_um2=2.3747e+06
+   wire_length_um=1.0379e+07 power_mw=82.187 setup_slack_ns=0.52099 hold_slack_ns=0.049866
