@@ -1,6 +1,6 @@
 # rules report of the final layout, and its run on a spoiled copy, which must fail in
 # each of its sections
-RULES_SECTIONS := clock_layers reserved_tracks padding hold_budget
+RULES_SECTIONS := clock_layers reserved_tracks padding hold_budget groute_overflow
 
 rules-report rules-report-bad: PNR_THREADS = $(LAYOUT_THREADS)
 rules-report rules-report-bad: SHELL := /bin/bash

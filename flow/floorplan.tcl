@@ -355,13 +355,10 @@ repair_tie_fanout
 proc is_register {master} {
     return [expr {[$master isBlock] || [scan_twin [$master getName]] ne "" || [is_scan_flop $master]}]
 }
+set reached [dict create]
 foreach channel $channels {
     lassign $channel pipe index west east
     set name channel_${pipe}_$index
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu $west] $band_bottom [dbu $east] [$core yMax]
-    set group [odb::dbGroup_create $region $name]
     set members [dict create]
     set front {}
     foreach table [lindex $pairs $index] {
@@ -405,13 +402,39 @@ foreach channel $channels {
             set front $next
         }
     }
-    set counts [dict create capture 0 tie 0 logic 0]
+    set members_of($name) $members
     dict for {inst kind} $members {
+        if {$kind eq "logic"} {
+            dict lappend reached $inst $name
+        }
+    }
+}
+
+# Logic that the walks from two channels both reach, such as the winner over all four lanes,
+# joins neither: it stays in the main band between them. Held in the channel walked last,
+# it gave the u_eg lane0 and lane1 channel 1,773 nets, 164 of them to cells more than 60 um
+# west of it and 348 to cells below its mouth (run r14b), where global routing overflowed
+# at the corner of the mouth (runs r06 to r15). Kept out, it leaves 1,220, 106 and 197
+# (run r16).
+foreach channel $channels {
+    lassign $channel pipe index west east
+    set name channel_${pipe}_$index
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $west] $band_bottom [dbu $east] [$core yMax]
+    set group [odb::dbGroup_create $region $name]
+    set counts [dict create capture 0 tie 0 logic 0 shared 0]
+    dict for {inst kind} $members_of($name) {
+        if {$kind eq "logic" && [llength [dict get $reached $inst]] > 1} {
+            dict incr counts shared
+            continue
+        }
         $group addInst $inst
         dict incr counts $kind
     }
     puts "floorplan: region $name holds [dict get $counts capture] capture flops,\
-        [dict get $counts tie] tie cells and [dict get $counts logic] logic cells"
+        [dict get $counts tie] tie cells and [dict get $counts logic] logic cells;\
+        [dict get $counts shared] logic cells reached from another channel stay out"
 }
 
 source flow/pins.tcl

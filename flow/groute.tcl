@@ -33,7 +33,8 @@ apply_padding
 # lane channels. With the SRAM input diodes and a last route from scratch, cuts of 0.3,
 # 0.3 and 0.15 on Metal2 to Metal4 left 6 tracks over at those mouths (run r14), and
 # 0.25, 0.25 and 0.1 left one (run r14b); the detailed router finished both with no
-# violation.
+# violation. With the logic shared by two lane pairs kept out of the channels, the same
+# cuts leave none (run r16).
 set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
@@ -119,7 +120,19 @@ global_route -end_incremental
 # Incremental updates reroute only the touched nets in a few passes, and left 40 to 59
 # tracks over the cut capacity at the channel mouths where a route from scratch had left
 # 6 (run r10). The guides for detailed routing come from a last route from scratch.
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+# A route without overflow stores no congestion markers and leaves those of the first
+# route in place, so they are cleared first: the markers after this route, one for each
+# gcell edge over its cut capacity, are this route's own. Their count stays in the
+# database for the rules report.
+set congestion [$block findMarkerCategory "Global route"]
+if {$congestion ne "NULL"} {
+    odb::dbMarkerCategory_destroy $congestion
+}
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/groute_final_congestion.rpt -verbose
+set congestion [$block findMarkerCategory "Global route"]
+set overflow_edges [expr {$congestion eq "NULL" ? 0 : [$congestion getMarkerCount]}]
+odb::dbIntProperty_create $block final_groute_overflow_edges $overflow_edges
+puts "groute: $overflow_edges gcell edges over their cut capacity after the final route"
 check_antennas -report_file $report_dir/groute_antennas.rpt
 
 # timing on the global routes

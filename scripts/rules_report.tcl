@@ -17,7 +17,7 @@ set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
-set sections {clock_layers reserved_tracks padding hold_budget}
+set sections {clock_layers reserved_tracks padding hold_budget groute_overflow}
 set reported {}
 proc um {value} {
     return [format %.3f [expr {double($value) / $::dbu}]]
@@ -511,6 +511,25 @@ check hold_budget {
     set count [dict size $sram_hold]
     result hold_budget [expr {$sram_pins > 0 && $count <= $sram_hold_budget}] \
         "$count hold cells on the way into $sram_pins SRAM inputs against a budget of $sram_hold_budget"
+}
+
+# global route overflow
+# The global routing stage counts the gcell edges over their cut capacity after its final
+# route from scratch and keeps the count in the database, with one congestion marker for
+# each such edge. Both must be zero; a database without the count fails.
+check groute_overflow {
+    set recorded [odb::dbIntProperty_find $block final_groute_overflow_edges]
+    if {$recorded eq "NULL"} {
+        error "the database holds no count of the final global route"
+    }
+    set markers 0
+    set congestion [$block findMarkerCategory "Global route"]
+    if {$congestion ne "NULL"} {
+        set markers [$congestion getMarkerCount]
+    }
+    set edges [$recorded getValue]
+    result groute_overflow [expr {$edges == 0 && $markers == 0}] \
+        "$edges gcell edges over their cut capacity after the final global route, $markers congestion markers"
 }
 
 foreach name $sections {

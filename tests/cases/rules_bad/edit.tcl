@@ -74,3 +74,8 @@ $edit_pin disconnect
 $edit_pin connect $edit_hold_net
 $edit_hold setLocation {*}[$edit_inst getLocation]
 $edit_hold setPlacementStatus PLACED
+
+# a congestion marker of the global route, as an edge over its cut capacity leaves one
+set edit_congestion [odb::dbMarkerCategory_createOrGet $edit_block "Global route"]
+set edit_marker [odb::dbMarker_create $edit_congestion]
+$edit_marker setComment "spoiled: capacity 22 usage 23"
