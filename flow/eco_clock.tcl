@@ -75,23 +75,15 @@ dict for {net entries} $leaves {
 puts [format "eco: %d leaf nets start before %.3f ns, %d of them too wide to trim" \
     [expr {[llength $trims] + $too_wide}] $floor $too_wide]
 
-proc pin_centre {pins} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-        set box [[sta::sta_to_db_pin $pin] getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
-}
-
 # edits
 # Every cell that stands is locked while the new buffers are legalized, so that only they
-# move, and the wires of each net whose pins changed are taken out for the router. A
-# buffer whose registers all sit in one SRAM channel joins that channel's group.
+# move, and the wires of each net whose pins changed are taken out for the router. A trim
+# buffer stands beside the leaf buffer that it follows and joins that buffer's group, so
+# that the net between them, now a trunk net held to the trunk layers, stays short. Placed
+# amid its registers, a trim buffer inside an SRAM channel had that trunk net cross the
+# channel's mouth, and the router took 37 um of it down to Metal1 to Metal3 there (run r16).
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -104,14 +96,20 @@ set touched {}
 set index 0
 foreach pins $trims {
     set old_net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+    set driver [net_driver $old_net]
+    if {$driver eq ""} {
+        error "eco: leaf net [$old_net getName] has no driver"
+    }
+    set driver_box [$driver getBBox]
+    set driver_at [list [expr {[$driver_box xCenter] / double($dbu)}] [expr {[$driver_box yCenter] / double($dbu)}]]
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $trim_cell -load_pins $pins \
-        -location [pin_centre $pins] -buffer_name eco_trim_$index -net_name eco_trim_${index}_net]]
+        -location $driver_at -buffer_name eco_trim_$index -net_name eco_trim_${index}_net]]
     $buffer rename eco_trim_$index
     set new_net [[$buffer findITerm X] getNet]
     $new_net rename eco_trim_${index}_net
-    set groups [lsort -unique [lmap pin $pins {[[sta::sta_to_db_pin $pin] getInst] getGroup}]]
-    if {[llength $groups] == 1 && $groups ne "NULL"} {
-        $groups addInst $buffer
+    set group [[$driver getInst] getGroup]
+    if {$group ne "NULL"} {
+        $group addInst $buffer
     }
     lappend touched $old_net $new_net
     incr index
