@@ -372,7 +372,10 @@ half and egress mirrored in the east half. From the half's outer edge
 inward the pairs are (lane 0, lane 1), (level 3, action) and (lane 2,
 lane 3). A channel holds the SRAMs' capture flops, input drivers, tie cells
 and hold delay cells, and for lane pairs the masked compares and the pair
-winner. Every SRAM input that no tie cell holds also has an antenna diode
+winner. Logic that follows both lane pairs of a pipeline, such as the
+winner over all four lanes, stays in the main band between their
+channels: held in one channel, it drew the other pair's results through
+that channel's mouth, where global routing overflowed. Every SRAM input that no tie cell holds also has an antenna diode
 beside its pin in the channel, because the SRAM abstract gives an input
 up to 14 um2 of its own metal on 0.20 um2 of gate, so that about 130 um
 of route would break the cumulative antenna ratio of 200.
