@@ -107,9 +107,12 @@ each failing copy fails.
 Sign-off checks ``slack`` and ``electrical`` (``signoff run --only
 slack,electrical``) ran on the layout before the trim change (same
 placement and routes, 258 trim buffers placed amid their registers):
-both pass, worst setup slack +0.914 ns, worst hold slack +0.088 ns (run
-r16 before the trim change; r14b in sign-off run 3: +0.521 and +0.050
-ns). Sign-off notes that antenna diodes count as capacitance and not as
+both pass, worst setup slack +0.914 ns, worst hold slack +0.088 ns (r14b
+in sign-off run 3: +0.521 and +0.050 ns). On the final r16 layout
+(``--only slack,electrical,routing``) slack (36 of 36 items) and
+electrical (19 of 19) pass again; the routing check of that run had not
+ended when this record was written, and its worst-slack figures were not
+read out. Sign-off notes that antenna diodes count as capacitance and not as
 fanout; the flow's own final report counts them as fanout and lists
 three SRAM address nets with nine loads, four of them diodes.
 
