@@ -152,11 +152,11 @@ ideal and wires are estimated from the placement.
      -
    * - r16
      - 5918cf7, 642ae3d
-     - GDS stages through the skew trim, own checks; sign-off slack and electrical before the trim change
-     - +0.914 (sign-off, before the trim change)
+     - GDS stages through the skew trim, own checks; sign-off slack, electrical and routing
+     - +0.914 (sign-off)
      - 0.000
      - met
-     - +0.088 ns (sign-off, before the trim change)
+     - +0.090 ns (sign-off)
      - 0
      - 0
      - 2,362,648 (clock report, fill and antenna cells left out)
