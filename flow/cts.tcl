@@ -143,6 +143,7 @@ clock_tree_synthesis -buf_list $tree_cells -sink_clustering_size $leaf_fanout \
     -max_skew $max_skew -max_sink_slew $max_sink_slew -apply_ndr none
 report_cts
 regroup_channel_cells
+regroup_clock_buffers
 
 estimate_parasitics -placement
 set ::clock_tree_built 1

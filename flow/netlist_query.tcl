@@ -309,3 +309,86 @@ proc regroup_channel_cells {} {
     puts "channel cells: $moved tie cells, buffers and inverters rejoin the channel that all their chains meet"
     return $moved
 }
+
+# The tree builder sets each clock buffer amid its loads, but the buffer belongs to no
+# group, and the legalizer keeps such a cell out of every fenced region. The leaf buffer
+# of registers inside an SRAM channel was thus set below the SRAM band, up to 620 um from
+# its registers, and that leaf wire broke the clock-pin slew limit at the typical corner
+# (162 ps against 150 on 16 pins, run r16). A clock buffer whose loads all stand in one
+# region, registers or buffers that have joined it, joins that region's group and is set
+# at the middle of its loads. A buffer that a clock gate drives stays at the channel
+# mouth beside the gate: when such a buffer went in too, the gate (sg13g2_slgcp_1) drove
+# 370 um of wire at a slew of 0.43 ns and the registers spread 0.51 ns; kept out, the
+# spread at the tree came to 0.177 ns (0.199 before) and no register clock pin read over
+# 0.11 ns at the slow corner on the estimates (0.22 before).
+proc signal_inputs {inst} {
+    return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc regroup_clock_buffers {} {
+    set block [ord::get_db_block]
+    set channels [sram_channels]
+    set moved 0
+    set joined 1
+    while {$joined} {
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]
+                || [llength [set inputs [signal_inputs $inst]]] != 1 || ![drives_clock $inst]} {
+                continue
+            }
+            set feeder [net_driver [[lindex $inputs 0] getNet]]
+            if {$feeder eq "" || [llength [signal_inputs [$feeder getInst]]] != 1} {
+                continue
+            }
+            set output [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+            set groups {}
+            set loads {}
+            foreach iterm [$output getITerms] {
+                set owner [$iterm getInst]
+                if {$owner eq $inst} {
+                    continue
+                }
+                lappend loads $iterm
+                if {[drives_clock $owner] && [$owner getGroup] eq "NULL"} {
+                    lappend groups NULL
+                } else {
+                    lappend groups [pin_channel $iterm $channels]
+                }
+            }
+            set groups [lsort -unique $groups]
+            if {![llength $loads] || [llength $groups] != 1 || $groups eq "NULL"
+                || [llength [$output getBTerms]]} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $loads {
+                set box [$iterm getBBox]
+                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set area [lindex [[$groups getRegion] getBoundaries] 0]
+            set master [$inst getMaster]
+            set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
+            set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+            set x [expr {max([$area xMin], min([$area xMax] - [$master getWidth], $x))}]
+            set y [expr {max([$area yMin], min([$area yMax] - [$master getHeight], $y))}]
+            $groups addInst $inst
+            $inst setLocation $x $y
+            incr moved
+            set joined 1
+        }
+    }
+    puts "clock buffers: $moved join the region that all their loads stand in"
+    return $moved
+}
