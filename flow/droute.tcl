@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/netlist_query.tcl
 source rules/padding.tcl
 source rules/clock_layers.tcl
 source $::env(LAYOUT_HOOKS)
@@ -14,6 +15,7 @@ read_sdc $::env(LAYOUT_SDC)
 set_routing_layers -signal $signal_layers
 apply_clock_layers
 apply_trunk_layers
+hold_sram_inputs
 apply_padding
 
 set report_dir $::env(LAYOUT_DIR)/reports

@@ -16,6 +16,7 @@ read_sdc $::env(LAYOUT_SDC)
 set_routing_layers -signal $signal_layers
 apply_clock_layers
 apply_trunk_layers
+hold_sram_inputs
 apply_padding
 
 # extracted clock arrivals at the slow corner

@@ -23,6 +23,7 @@ use_extraction_rules $::env(LAYOUT_RC_RULES)
 set_routing_layers -signal $signal_layers
 apply_clock_layers
 apply_trunk_layers
+hold_sram_inputs
 apply_padding
 
 # capacity
@@ -36,7 +37,7 @@ apply_padding
 # violation. With the logic shared by two lane pairs kept out of the channels, the same
 # cuts leave none (run r16).
 set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -123,7 +124,11 @@ global_route -end_incremental
 # A route without overflow stores no congestion markers and leaves those of the first
 # route in place, so they are cleared first: the markers after this route, one for each
 # gcell edge over its cut capacity, are this route's own. Their count stays in the
-# database for the rules report.
+# database for the rules report. The route writes its congestion report only when some
+# edge is over, so an older report is removed first. Repairs may have put new nets into
+# the SRAM inputs, so those are held to their layers again.
+hold_sram_inputs
+file delete -force $report_dir/groute_final_congestion.rpt
 set congestion [$block findMarkerCategory "Global route"]
 if {$congestion ne "NULL"} {
     odb::dbMarkerCategory_destroy $congestion

@@ -392,3 +392,46 @@ proc regroup_clock_buffers {} {
     puts "clock buffers: $moved join the region that all their loads stand in"
     return $moved
 }
+
+# Nets into the SRAMs
+# Signal inputs of the SRAMs that no tie cell holds; the clock pins are left out.
+proc sram_input_nets {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} {
+                continue
+            }
+            set tied 0
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [is_tie_master [[$driver getInst] getMaster]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} {
+                dict set nets $net 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Sign-off's antenna check counts an SRAM input's gate from Metal2 up. Each such input has
+# a diode beside its pin, but the router reached pin and diode from a long Metal2 run by
+# separate jogs, one on Metal1 and one on Metal3, so at Metal2 the run met the gate
+# without the diode: ratio 403.68 against 200 on one address net (run r17). Held to
+# Metal3 to Metal5, the net meets pin and diode on Metal3 at the earliest, where both
+# are joined, and its Metal2 is only the short pieces of pin access.
+proc hold_sram_inputs {} {
+    set nets [sram_input_nets]
+    if {![llength $nets]} {
+        error "sram inputs: no net into an SRAM input"
+    }
+    hold_to_layers [lmap net $nets {sta::db_to_sta_net $net}] $::sram_input_layers
+    puts "sram inputs: [llength $nets] nets held to $::sram_input_layers"
+    return $nets
+}

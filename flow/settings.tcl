@@ -50,6 +50,9 @@ set action_fields {act_valid act_hit act_op act_tpid act_outer_tci act_inner_tci
 
 # routing
 set signal_layers Metal1-Metal5
+# Nets into an SRAM input route on Metal3 to Metal5, reaching the pin and its diode from
+# above: see hold_sram_inputs in flow/netlist_query.tcl.
+set sram_input_layers Metal3-Metal5
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_x_pitch 0.48
 set track_y_pitch 0.42
