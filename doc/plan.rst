@@ -375,10 +375,14 @@ and hold delay cells, and for lane pairs the masked compares and the pair
 winner. Logic that follows both lane pairs of a pipeline, such as the
 winner over all four lanes, stays in the main band between their
 channels: held in one channel, it drew the other pair's results through
-that channel's mouth, where global routing overflowed. Every SRAM input that no tie cell holds also has an antenna diode
-beside its pin in the channel, because the SRAM abstract gives an input
-up to 14 um2 of its own metal on 0.20 um2 of gate, so that about 130 um
-of route would break the cumulative antenna ratio of 200.
+that channel's mouth, where global routing overflowed. Every SRAM input
+that no tie cell holds also has an antenna diode beside its pin in the
+channel, because the SRAM abstract gives an input up to 14 um2 of its own
+metal on 0.20 um2 of gate, so that about 130 um of route would break the
+cumulative antenna ratio of 200. The nets into those inputs route on
+Metal3 to Metal5, so the route meets pin and diode on Metal3 at the
+earliest, where both are already joined. On Metal2 the router had joined
+them to a long run by separate jogs, and the run met the gate alone.
 
 Main band
 ~~~~~~~~~
@@ -502,6 +506,13 @@ tree builder takes over below each tap, gated branches included, with a
 bounded skew of 0.2 ns and at most eight sinks on a leaf net, because the
 kit's Liberty limits every fanout to eight, clock nets included. The
 ``hclk`` tree is built from its own pin and stays local to the AHB slave.
+
+Clock buffers whose loads all stand in one channel join that channel's
+group, set among their loads, except a buffer that a clock gate drives,
+which stays beside the gate at the channel's mouth. Left out of the
+group, the legalizer set the leaf buffers below the SRAM band, and their
+leaf wires of up to 700 um broke the clock-pin slew limit of 150 ps at
+the typical corner.
 
 The SRAM clock pins are taken off the register tree before it is built.
 Each half's six SRAMs then hang on one buffer off the split, with one delay

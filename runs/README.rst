@@ -160,3 +160,53 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,362,648 (clock report, fill and antenna cells left out)
+   * - r17
+     - fa72a41
+     - clock tree to GDS; sign-off slack, electrical, routing and clocks
+     - +0.789 (sign-off)
+     - 0.000
+     - met
+     - +0.096 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,352,074 (clock report)
+   * - sign-off run 6
+     - fa72a41
+     - make signoff steps from a clean clone, whole sign-off run with --record
+     - +0.789 (sign-off)
+     - 0.000
+     - met
+     - +0.096 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,357,060 (sign-off)
+   * - r18
+     - 44ffe3b
+     - global route to GDS; sign-off antenna, slack, electrical, routing and clocks
+     - +0.490 (sign-off)
+     - 0.000
+     - met
+     - +0.067 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,375,625 (clock report)
+   * - sign-off run 7
+     - 44ffe3b
+     - make signoff steps from a clean clone, whole sign-off run with --record: SIGNOFF PASS
+     - +0.490 (sign-off)
+     - 0.000
+     - met
+     - +0.067 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,380,611 (sign-off)
+   * - CI rehearsal 3
+     - 44ffe3b
+     - make ci from a clean clone, layout sign-off checks
+     - met (sign-off)
+     - 0.000
+     - met
+     - met (sign-off)
+     - 0
+     - 0
+     -

@@ -112,7 +112,9 @@ in sign-off run 3: +0.521 and +0.050 ns). On the final r16 layout
 (``--only slack,electrical,routing``) all three pass: slack 36 of 36
 items, electrical 19 of 19, routing 6 of 6; its figures line reads::
 
-    figures: wire_length_um=1.0291e+07 period_ns=8 setup_slack_ns=0.91417 hold_slack_ns=0.089712 Sign-off notes that antenna diodes count as capacitance and not as
+    figures: wire_length_um=1.0291e+07 period_ns=8 setup_slack_ns=0.91417 hold_slack_ns=0.089712
+
+Sign-off notes that antenna diodes count as capacitance and not as
 fanout; the flow's own final report counts them as fanout and lists
 three SRAM address nets with nine loads, four of them diodes.
 
