@@ -210,3 +210,13 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      -
+   * - sign-off run 8
+     - 04e3414
+     - make signoff from a clean clone: SIGNOFF PASS, record included
+     - +0.490 (sign-off)
+     - 0.000
+     - met
+     - +0.067 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,380,611 (sign-off)

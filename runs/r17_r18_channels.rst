@@ -252,6 +252,18 @@ argument that it is equivalent at the ports.
 The CI command, ``.ci/run`` from a clean clone of ``44ffe3b`` with an
 empty home folder, passed in 2,680 s.
 
+Sign-off run 8 is ``make signoff`` in a clean clone of ``04e3414``, which
+adds the renewed ``runs/signoff.csv`` and documents to ``44ffe3b``. It
+exited 0 after 3,365 s, with every check of the project's own passing::
+
+    PASS  mutants      2 of 2 items passed, 623 s
+            note: survivor 10 (all): rtl/vtu_rst_sync.sv:11: u_both_rst_ahb.stage1_q stuck at 1
+            note: survivor 13 (all): rtl/vtu_sync.sv:13: u_rsp_fifo.u_wptr_sync.stage2_q is never reset
+    PASS  ir           2 of 2 items passed, 2197 s
+    PASS  drc          3 of 3 items passed, 2751 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vtu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 .. image:: img/r18_clock.png
    :width: 600
 
