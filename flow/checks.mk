@@ -67,3 +67,40 @@ power-sources-check-bad: $(LAYOUT_DIR)/3_pdn.odb tests/cases/power_sources_bad/m
 	if cmp -s $(LAYOUT_DIR)/pdn_sources.toml $(LAYOUT_DIR)/logs/power_sources_bad.toml; then \
 		echo "power-sources-check-bad: the moved point passed"; exit 1; fi
 	@echo "power-sources-check-bad: failed as expected"
+
+# strict antenna check on the merged GDS: the kit's antenna deck, changed at run time so that
+# a diode counts for a layer only if the net reaches it by that layer (scripts/antenna_strict.py).
+# It reads the whole layout, SRAMs included, and takes about 85 minutes on one core.
+# The failing copy runs it on two small layouts with a 400 um Metal2 wire on an inverter's
+# input, one with no diode and one whose diode joins only on Metal3; both must fail.
+STRICT_DIR := $(LAYOUT_DIR)/antenna_strict
+KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+.PHONY: antenna-strict antenna-strict-bad
+
+antenna-strict: $(LAYOUT_DIR)/vtu_final.gds scripts/antenna_strict.py
+	@mkdir -p $(STRICT_DIR)
+	rm -f $(STRICT_DIR)/vtu.lyrdb $(STRICT_DIR)/vtu.log
+	python3 scripts/antenna_strict.py deck $(STRICT_DIR)/strict.drc
+	klayout -b -r $(STRICT_DIR)/strict.drc -rd input=$(abspath $(LAYOUT_DIR)/vtu_final.gds) \
+		-rd topcell=$(TOP) -rd report=$(abspath $(STRICT_DIR)/vtu.lyrdb) -rd threads=$(LAYOUT_THREADS) \
+		> $(STRICT_DIR)/vtu.log 2>&1 || { tail -20 $(STRICT_DIR)/vtu.log; exit 1; }
+	python3 scripts/antenna_strict.py judge $(STRICT_DIR)/vtu.lyrdb $(STRICT_DIR)/vtu.log
+
+antenna-strict-bad: scripts/antenna_strict.py tests/cases/antenna_bad/make_gds.py
+	@mkdir -p $(STRICT_DIR)/bad
+	rm -f $(STRICT_DIR)/bad/*
+	python3 scripts/antenna_strict.py deck $(STRICT_DIR)/bad/strict.drc
+	klayout -b -r tests/cases/antenna_bad/make_gds.py -rd cells=$(KIT_CELL_GDS) \
+		-rd out=$(abspath $(STRICT_DIR)/bad)
+	for case in no_diode late_diode; do \
+		klayout -b -r $(STRICT_DIR)/bad/strict.drc -rd input=$(abspath $(STRICT_DIR)/bad)/$$case.gds \
+			-rd topcell=$$case -rd report=$(abspath $(STRICT_DIR)/bad)/$$case.lyrdb -rd threads=2 \
+			> $(STRICT_DIR)/bad/$$case.log 2>&1 || { tail -20 $(STRICT_DIR)/bad/$$case.log; exit 1; }; \
+		if python3 scripts/antenna_strict.py judge $(STRICT_DIR)/bad/$$case.lyrdb \
+			$(STRICT_DIR)/bad/$$case.log > $(STRICT_DIR)/bad/$$case.judge; then \
+			cat $(STRICT_DIR)/bad/$$case.judge; echo "antenna-strict-bad: $$case passed"; exit 1; fi; \
+		grep -q '^antenna_strict: Ant.b_Metal2 [1-9]' $(STRICT_DIR)/bad/$$case.judge \
+			|| { cat $(STRICT_DIR)/bad/$$case.judge; echo "antenna-strict-bad: $$case not failed on Metal2"; exit 1; }; \
+		echo "antenna-strict-bad: $$case failed as expected"; \
+	done
