@@ -220,3 +220,23 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,380,611 (sign-off)
+   * - strict antenna check
+     - 4c0a24c
+     - GDS of sign-off run 8 (r18), strict antenna check: 0 violations
+     - +0.490 (sign-off run 8)
+     - 0.000
+     - met
+     - +0.067 ns (sign-off run 8)
+     - 0
+     - 0
+     - 
+   * - CI rehearsal 4
+     - 5f806ac
+     - make ci from a clean clone, with the strict antenna check's failing copy
+     - met (sign-off)
+     - 0.000
+     - met
+     - met (sign-off)
+     - 0
+     - 0
+     - 
