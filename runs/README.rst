@@ -240,3 +240,13 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 
+   * - sign-off run 9
+     - 5f806ac
+     - make signoff from a clean clone, strict antenna check beside: SIGNOFF PASS, record included, strict check 0 violations
+     - +0.490 (sign-off)
+     - 0.000
+     - met
+     - +0.067 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,380,611 (sign-off)

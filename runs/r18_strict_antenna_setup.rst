@@ -76,6 +76,20 @@ folder, passed in 2,560 s; the failing copy printed::
     antenna-strict-bad: no_diode failed as expected
     antenna-strict-bad: late_diode failed as expected
 
+Sign-off run 9 is ``make signoff`` in a clean clone of ``5f806ac``, the
+first with the strict antenna check beside the other checks. The build
+gave the same final DEF as sign-off run 8, byte for byte (the GDS
+differs only in its header's date). Every check of the project's own
+passed, the whole sign-off gave SIGNOFF PASS in 30 checks, the record
+included, with the same figures as run 8, and make exited 0 after
+5,351 s, the strict check being the last to end::
+
+    PASS  drc          3 of 3 items passed, 2875 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vtu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    antenna_strict: 6576435 gate polygons read, 0 violations
+    PASS antenna_strict
+
 Worst setup path at the slow corner
 -----------------------------------
 
