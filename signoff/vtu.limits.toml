@@ -84,3 +84,10 @@ min = 125
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline fixed at RTL freeze: 56% utilization of the scan-replaced cells and the SRAMs
+# at 1.6:1, die 3360.00 x 2109.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 7087000
+max = 7087100
