@@ -6,3 +6,7 @@ include = ["signoff/vtu.limits.toml", "signoff/power_sources.toml", "signoff/vtu
 [decks]
 extra_rules = false
 density = true
+
+# the activity for power and drop
+[power]
+workload = "test=workload,seed=1"

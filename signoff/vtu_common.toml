@@ -78,6 +78,3 @@ scheme = "qualified"
 from = ["u_rsp_fifo.g_entry*.data_q"]
 gated_by = ["u_rsp_fifo.u_wptr_sync.stage2_q"]
 reason = "response queue entries are read through a mux that the read pointer selects, and the read pointer advances only up to the synchronized write pointer"
-
-[power]
-workload = "test=workload,seed=1"
