@@ -107,7 +107,7 @@ ci:
 	$(MAKE) --keep-going validate signoff-function xcheck xcheck-bad synth layout-ci early \
 		route rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci \
 		scan-shift scan-shift-bad clock-report clock-report-bad power-sources-check power-sources-check-bad \
-		antenna-strict-bad signoff-layout
+		antenna-strict-bad pin-table-check pin-table-check-bad signoff-layout
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
@@ -121,3 +121,4 @@ record-picture: build/layout/vtu_place.png
 include flow/equiv.mk
 include flow/scan_check.mk
 include flow/clock_report.mk
+include flow/docs.mk
