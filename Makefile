@@ -105,9 +105,9 @@ signoff-layout: build/layout/vtu_final.odb
 
 ci:
 	$(MAKE) --keep-going validate signoff-function xcheck xcheck-bad synth layout-ci early \
-		route rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci \
+		route pin-table-check pin-table-check-bad rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci \
 		scan-shift scan-shift-bad clock-report clock-report-bad power-sources-check power-sources-check-bad \
-		antenna-strict-bad pin-table-check pin-table-check-bad signoff-layout
+		antenna-strict-bad signoff-layout
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
