@@ -53,6 +53,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=idle +seed=11",
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=updates +seed=4",

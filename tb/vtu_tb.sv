@@ -1455,6 +1455,37 @@ module vtu_tb;
     wait_core(LATENCY + 4);
   endtask
 
+  // Both pipelines stay idle for idle_cycles after the tables are written, with the bus
+  // quiet. The window is printed for the power measurement, and every action output must
+  // stay zero in it. Keys then resume and are checked, to show the gated stages wake up.
+  task automatic test_idle();
+    int idle_cycles;
+    if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 1500;
+    program_tables(1);
+    wait_bus_idle();
+    wait_core(LATENCY + 4);
+    actions_seen[0] = 0;
+    actions_seen[1] = 0;
+    $display("FIGURE idle_from_ns %0.1f", $realtime);
+    wait_core(idle_cycles);
+    $display("FIGURE idle_to_ns %0.1f", $realtime);
+    for (int d = 0; d < 2; d++) begin
+      if (actions_seen[d] != 0)
+        fail($sformatf("%s pipeline gave %0d actions in %0d idle cycles", dir_name(d), actions_seen[d], idle_cycles));
+      read_check(d, W_STATUS);
+      actions_seen[d] = 0;
+    end
+    mode[0] = MODE_FULL;
+    mode[1] = MODE_FULL;
+    wait_core(200);
+    mode[0] = MODE_OFF;
+    mode[1] = MODE_OFF;
+    wait_core(LATENCY + 4);
+    for (int d = 0; d < 2; d++)
+      if (actions_seen[d] != 200)
+        fail($sformatf("%s pipeline gave %0d actions for 200 keys after the idle window", dir_name(d), actions_seen[d]));
+  endtask
+
   // table helpers
 
   function automatic int dead_entry(int d);
@@ -2403,6 +2434,7 @@ module vtu_tb;
     power_up();
     case (test_name)
       "workload": test_workload();
+      "idle": test_idle();
       "random": test_random();
       "updates": test_updates();
       "ahb": test_ahb();
