@@ -1,5 +1,5 @@
-# Sign-off configuration of vtu shared by the main run (vtu.toml) and the run with the
-# kit's whole DRC deck (vtu_drc_full.toml).
+# Sign-off configuration of vtu shared by the main run (vtu.toml), the run with the
+# kit's whole DRC deck (vtu_drc_full.toml) and the idle power run (vtu_idle.toml).
 design = "design.json"
 
 [vars]
