@@ -1,0 +1,566 @@
+Lutetium-VTU integration notes
+==============================
+
+Lutetium-VTU (``vtu``) is delivered to the chip as a hard block in IHP
+SG13G2: one flat level with 12 SRAMs of 512x64, two lookup pipelines on
+``core_clk`` (125 MHz) and an AHB-Lite slave on ``hclk`` (100 MHz). Its
+ports, register map and reset behaviour are specified in the Lutetium-VTU
+interface, and its units, floorplan and power grid in the Lutetium-VTU
+design plan. These notes give what the chip needs in order to place,
+feed, clock, reset and test the block.
+
+Every figure below is one of layout run r18, the layout that sign-off
+runs 7 to 9 built and signed off (SIGNOFF PASS, see ``README.rst``), and
+each names the run or report that gave it.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into
+``build/views``. It reads the routed database of the layout flow, so it
+rebuilds the layout first when the sources are newer than it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/views``
+     - Corners or modes
+   * - layout
+     - ``vtu.gds``
+     -
+   * - abstract
+     - ``vtu.lef``
+     -
+   * - timing model
+     - ``vtu_slow_1p08V_125C.lib``, ``vtu_typ_1p20V_25C.lib``, ``vtu_fast_1p32V_m40C.lib``
+     - slow, typical and fast, mode ``func``
+   * - logical netlist
+     - ``vtu.v``
+     -
+   * - physical netlist (every cell, fill and antenna diodes included, with supply pins)
+     - ``vtu_physical.v``
+     -
+   * - parasitics
+     - ``vtu_slow_1p08V_125C.spef``, ``vtu_typ_1p20V_25C.spef``, ``vtu_fast_1p32V_m40C.spef``
+     - slow, typical and fast
+   * - constraints
+     - ``vtu_func.sdc``, ``vtu_shift.sdc``
+     - ``func`` and ``shift``
+
+The corners are those of sign-off: slow at 1.08 V and 125 C, typical at
+1.20 V and 25 C, fast at 1.32 V and -40 C. The Liberty views are timed
+with the clocks propagated on each corner's extracted wires. The
+abstract's Metal5 obstruction leaves every reserved track open (see
+Reserved Metal5 tracks).
+
+Copies of the LEF, Liberty and SDC views are committed under ``views/``.
+Their file names are to be listed here once those copies are committed.
+
+Outline and orientation
+-----------------------
+
+The block is a rectangle with its origin at the south-west corner of the
+die, and it is placed unrotated, so that its pins face south and west.
+The outline was fixed at RTL freeze (``README.rst``, RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - die
+     - (0, 0) to (3360.00, 2109.24) um
+   * - core
+     - (15.36, 15.12) to (3344.64, 2094.12) um, 6,936 sites x 550 rows
+   * - SRAM band
+     - y = 1307.88 to 2092.36 um, across the core
+   * - standard-cell rows
+     - 3.78 um high, the first at y = 15.12 um
+   * - layers used by the block
+     - Metal1 to Metal5 for signals and the grid below TopMetal1, TopMetal1 for the supply straps
+
+The 12 SRAMs stand in the band along the north edge, rotated so that
+their pin edge is vertical, in facing pairs around six logic channels
+that open south into the main logic band (Lutetium-VTU design plan, SRAM
+band). The ingress pipeline lies in the west half and the egress pipeline,
+mirrored, in the east half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - x (um)
+   * - ``u_ig.u_bucket.u_lane_ram0``
+     - 15.36 to 206.70
+   * - ``u_ig.u_bucket.u_lane_ram1``
+     - 341.28 to 532.62
+   * - ``u_ig.u_cutwalk.u_l3_ram``
+     - 577.92 to 769.26
+   * - ``u_ig.u_resolve.u_action_ram``
+     - 903.84 to 1095.18
+   * - ``u_ig.u_bucket.u_lane_ram2``
+     - 1140.48 to 1331.82
+   * - ``u_ig.u_bucket.u_lane_ram3``
+     - 1466.40 to 1657.74
+   * - ``u_eg.u_bucket.u_lane_ram3``
+     - 1702.08 to 1893.42
+   * - ``u_eg.u_bucket.u_lane_ram2``
+     - 2028.00 to 2219.34
+   * - ``u_eg.u_resolve.u_action_ram``
+     - 2264.64 to 2455.98
+   * - ``u_eg.u_cutwalk.u_l3_ram``
+     - 2590.56 to 2781.90
+   * - ``u_eg.u_bucket.u_lane_ram1``
+     - 2827.20 to 3018.54
+   * - ``u_eg.u_bucket.u_lane_ram0``
+     - 3153.12 to 3344.46
+
+Every SRAM instance ends in ``.u_macro`` and spans the band's height.
+
+Pins
+----
+
+The key and action buses of both pipelines are on the south edge, and the
+AHB, clock, reset and scan pins on the west edge. Each bus is in its bit
+order with bit 0 westmost (south edge) or southmost (west edge), which is
+the order of the neighbour's bits. The supply pins are the block's
+TopMetal1 straps.
+
+The tables below are generated from the final DEF of run r18 by
+``make pin-table`` (``scripts/pin_table.py``). ``make pin-table-check``
+compares them with a table made from the current layout, and runs in
+``make ci``.
+
+.. include:: pin_table.rst
+
+Power feed
+----------
+
+The block's grid has Metal1 rails along the rows, TopMetal1 straps across
+the block and Metal5 straps over the SRAMs (Lutetium-VTU design plan,
+Power grid). TopMetal2 is left to the chip. The grid is fed where the
+chip's TopMetal2 straps cross the block's TopMetal1 straps, and the IR
+result below holds only for that feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps
+     - Direction
+     - Width
+     - Pitch
+     - Position in block coordinates
+   * - chip, TopMetal2
+     - east-west
+     - 2.2 um
+     - 75.6 um, VDD and VSS alternating
+     - VDD at y = 37.8 + 151.2k um, VSS at y = 113.4 + 151.2k um
+   * - block, TopMetal1
+     - north-south
+     - 2.2 um
+     - 37.8 um, VDD and VSS alternating
+     - VDD at x = 34.26 + 75.6k um, VSS at x = 72.06 + 75.6k um
+
+The block must therefore be placed with its origin on the chip's strap
+grid, so that a chip VDD strap runs 37.8 um above the block's south edge.
+That gives 616 crossings on each net (44 straps of the block under 14
+straps of the chip), which are the feed points of the sign-off drop
+analysis (``signoff/power_sources.toml``, made by the power grid stage).
+
+The sign-off limit is a static drop of 3% of the supply on each rail,
+36 mV at 1.20 V. The block takes 1.12 mV of it, which leaves 34.9 mV
+(2.91%) on each rail for the chip's grid above the crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop in the block
+     - Where
+   * - VDD
+     - 0.974 mV (0.081%)
+     - clock buffer at (2491.66, 140.35) um
+   * - VSS
+     - 1.12 mV (0.094%)
+     - input buffer at (722.68, 38.01) um
+
+These figures are from sign-off run 9 (check ``ir``, typical corner, at
+the workload power of 82.6 mW), with ideal supplies at the 616 feed points
+of each net. Runs 7 and 8 gave the same.
+
+Reserved Metal5 tracks
+----------------------
+
+Every fourth Metal5 track across the block is left free for the chip's
+routes between the MAC ring and the buffer manager. Metal5 is horizontal,
+so these routes run east-west over the whole block, the SRAM band
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - layer
+     - Metal5, horizontal
+   * - first track centre
+     - y = 1.26 um in block coordinates
+   * - pitch
+     - 1.68 um (every fourth track of 0.42 um)
+   * - tracks
+     - 1,255, from x = 0 to 3360.00 um
+   * - clearance
+     - no block shape on Metal5 within 0.31 um of a track centre
+   * - chip wire
+     - 0.20 um wide (minimum width), centred on the track
+
+The clearance is the chip's minimum-width wire plus the minimum spacing,
+so a chip wire wider than 0.20 um on a reserved track breaks spacing to
+the block. The rules report of sign-off run 9 finds no block shape within
+0.31 um of any of the 1,255 track centres.
+
+Clocks
+------
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The chip's clock tree must balance its own registers that talk to the
+block against the mean arrival at the block's registers, measured from
+the block's clock pin. The figures come from ``make clock-report`` in
+sign-off run 9 (commit ``5f806ac``, r18, extracted wires at each corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - ``core_clk``
+     - slow
+     - 23,747
+     - 2.093
+     - 2.141
+     - 2.273
+     - 0.180
+   * - ``core_clk``
+     - typical
+     - 23,747
+     - 1.397
+     - 1.444
+     - 1.526
+     - 0.129
+   * - ``core_clk``
+     - fast
+     - 23,747
+     - 0.994
+     - 1.041
+     - 1.103
+     - 0.109
+   * - ``hclk``
+     - slow
+     - 354
+     - 0.653
+     - 0.730
+     - 0.767
+     - 0.114
+   * - ``hclk``
+     - typical
+     - 354
+     - 0.426
+     - 0.473
+     - 0.506
+     - 0.080
+   * - ``hclk``
+     - fast
+     - 354
+     - 0.286
+     - 0.319
+     - 0.348
+     - 0.062
+
+The SRAM clock pins hang on a branch of their own and lead the register
+mean on purpose, to cover the SRAMs' hold time on their address and data
+inputs (Lutetium-VTU design plan, Clock tree). The chip sees this lead
+only inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SRAM lead on the register mean (ns), 12 SRAMs
+   * - slow
+     - 1.039 to 1.058
+   * - typical
+     - 0.669 to 0.687
+   * - fast
+     - 0.451 to 0.467
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are external delays at the pins. They count from the mean
+clock arrival at the block's registers, so an input budget is the time
+from the chip's launching edge, balanced against that mean, to the pin.
+Every input is driven by a ``sg13g2_buf_4`` and every output drives
+20 fF in the block's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, max / min (ns)
+     - Output, max / min (ns)
+   * - ``ig_key_*``, ``eg_key_*``
+     - ``core_clk``
+     - 3.2 / 0.0
+     -
+   * - ``ig_act_*``, ``eg_act_*``
+     - ``core_clk``
+     -
+     - 3.6 / 0.0
+   * - AHB inputs, ``hresetn``
+     - ``hclk``
+     - 5.0 / 0.0
+     -
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     -
+     - 5.0 / 0.0
+   * - ``scan_in[14:0]``, ``scan_en``, ``scan_mode``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 25% of the period / 0.0
+     - 25% of the period / 0.0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 25% of the period / 0.0
+     - 25% of the period / 0.0
+   * - every port in mode ``shift``
+     - both, 40 ns
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+   * - ``core_rst_n``
+     - none
+     - asynchronous, bounded inside the block to 8.0 ns
+     -
+
+Sign-off run 9 meets every budget at every corner, with a worst setup
+slack of +0.490 ns (slow, ``core_clk``) and a worst hold slack of
++0.067 ns (fast).
+
+Asynchronous clocks
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``hclk`` are asynchronous, and the chip may take them from
+unrelated sources. Both must run during a reset of either domain. Two
+queues of four entries carry the crossings: table commands from ``hclk``
+into ``core_clk`` and read responses back. Each queue's pointers are
+Gray-coded in three bits and cross through two-flop synchronizers, and
+its entries are read through a multiplexer that only the synchronized
+pointer selects. Each crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` of 8.0 ns with hold cut, and no clock groups are
+set (Lutetium-VTU design plan, Clocks). The chip must keep these
+exceptions, which the SDC views carry, and time nothing else between the
+two clocks.
+
+Resets
+------
+
+Both resets are active low and each must stay low for at least 32 cycles
+of its own clock. ``core_rst_n`` is asynchronous and is synchronized in
+the block. ``hresetn`` may fall at any time and must rise on an ``hclk``
+edge, from a register of the chip's ``hclk`` domain, within the input
+budget of 5.0 ns. The two resets must not move in opposite directions
+within 2 ns of each other.
+
+At power-up both resets must be low together, because only their overlap
+clears the queue pointers. They may then be released in either order.
+After that, each domain may be reset alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Core domain
+     - AHB domain
+   * - ``core_rst_n`` alone
+     - Action outputs go low at once. Keys are ignored. The flop tables and
+       staging buffers are cleared, and the SRAM tables keep their
+       contents. Queued commands are discarded.
+     - From the third ``hclk`` edge after the fall, accesses to core
+       registers end with ERROR, and ``STATUS`` bit 0 reads 1.
+   * - ``hresetn`` alone
+     - Lookups go on. Queued commands and those waiting for a slot are
+       discarded, a command already in a pipeline completes, and the
+       staging buffers are cleared. Tables keep their contents.
+     - The slave is reset and a transfer in progress is abandoned.
+   * - both
+     - as above
+     - as above, and both queues are emptied
+
+After ``core_rst_n`` rises between ``core_clk`` edges ``E0`` and ``E1``,
+the first key accepted is the one sampled at edge ``E5``, and the AHB
+domain accepts core register accesses from the fifth ``hclk`` edge. After
+``hresetn`` rises at edge ``H1``, an address phase is taken at ``H1``, and
+a core register access is queued no earlier than ``H9``, with wait states
+until then (Lutetium-VTU interface, Clocks and resets).
+
+Scan
+----
+
+The block has 16 scan chains, each of one clock domain, stitched by
+location after the first placement. Chain ``i`` runs from ``scan_in[i]``
+to ``scan_out[i]`` and shifts on the rising edge of its clock. The
+lengths are those of run r18 (``scan_chains.txt`` of the layout flow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 and 1
+     - ``core_clk``
+     - 1,584
+   * - 2 to 14
+     - ``core_clk``
+     - 1,583
+   * - 15
+     - ``hclk``
+     - 354
+
+The tester drives both clocks at 40 ns (25 MHz) in scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``scan_mode``
+     - ``scan_en``
+     - Resets
+   * - functional operation
+     - 0
+     - 0
+     - as in Resets
+   * - shift, 1,584 cycles for a full load
+     - 1
+     - 1
+     - both held high
+   * - capture
+     - 1
+     - 0
+     - both held high
+
+While ``scan_mode`` is high the reset synchronizers pass the reset pins
+straight through, so both resets must be held high while the chains
+shift. While ``scan_en`` is high every clock gate is open. ``scan_mode``
+and ``scan_en`` are timed as ``core_clk`` inputs. Only the modes ``func``
+and ``shift`` are timed in sign-off, so capture at speed is not signed
+off. ``make scan-shift`` shifted a stream through all 16 chains of the
+final netlist in sign-off run 9.
+
+Power
+-----
+
+Power is measured by sign-off's ``power`` check on the r18 layout: the
+final netlist is simulated on a testbench run at 8.0 ns, with the typical
+corner's Liberty and extracted parasitics, and glitches are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Testbench run, window
+     - Power
+     - Run
+   * - workload
+     - ``test=workload,seed=1``, the whole run (111.5 us)
+     - 82.59 mW
+     - ``signoff run signoff/vtu.toml --only power`` at ``673b7fd``, ``build/signoff/power_work``
+   * - both pipelines idle
+     - ``test=idle,seed=11``, 1,500 cycles from 70,994.1 ns
+     - 8.09 mW
+     - ``signoff run signoff/vtu_idle.toml --only power`` at ``8ebd71c``, ``build/signoff/power_idle``
+
+The workload run writes the tables while keys arrive in about 70% of the
+cycles, and then sends a key to each pipeline in every cycle for 4,000
+cycles. Its figure is an average over the whole run and is the one that
+the drop analysis uses. Sign-off runs 7 to 9 gave the same 82.6 mW.
+
+The idle run writes the tables, enables lookups and then holds
+``key_valid`` low on both pipelines for 1,500 cycles with the bus quiet.
+The testbench drives random data on the key inputs in every cycle in which
+``key_valid`` is low, so the idle figure includes the switching of those
+362 input nets. Every action output is checked to be zero in each idle
+cycle, and 200 keys a pipeline are checked against the model afterwards.
+
+With both pipelines idle the block takes a tenth of the workload power.
+The stage registers and SRAM capture flops stand behind clock gates that
+close when no key is in the slot, and the SRAMs are not read, so the
+clock tree runs only up to the gates and the registers behind them hold.
+What remains is the clock tree up to the gates, the registers that are
+never gated (the action output registers, the valid and command token
+shift registers beside the stages, the AHB slave), and the key inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (sign-off's figures)
+     - Workload (mW)
+     - Idle (mW)
+   * - clock (the clock tree and its gates)
+     - 12.35
+     - 4.84
+   * - sequential
+     - 28.56
+     - 2.58
+   * - combinational
+     - 12.15
+     - 0.66
+   * - macro (the 12 SRAMs)
+     - 29.54
+     - 0.005
+   * - leakage (in the above)
+     - 0.035
+     - 0.036
+   * - total
+     - 82.59
+     - 8.09
+
+Read per instance (``power/instances.tsv`` of the two runs), the ingress
+and egress pipelines take 30.76 and 27.25 mW in the workload and 1.27 mW
+each when idle. Of the idle figure, 0.61 mW is in the port input buffers
+and 0.92 mW in the 362 S1 registers, whose clocks are gated but whose data
+pins follow the random data that the testbench drives on the key inputs.
+Where the chip holds the key buses still while ``key_valid`` is low, most
+of these 1.5 mW should go. That estimate was not measured.
+
+Left to the chip by the DRC rules
+---------------------------------
+
+The block's GDS carries no metal fill. Its rows are filled with the kit's
+plain fill cells. TopMetal2 is left to the chip, fill included. The
+result of the kit's density rules and extra rules on the r18 GDS, and the
+layers on which the block must be filled before the chip is, are to be
+added here.
+
+Open items
+----------
+
+- Hold repair adds about 2,100 delay cells on the scan shift paths, where
+  chains cross leaf clock nets; ordering the chains by leaf net after the
+  tree is built was not tried.
+- DRC has run without the kit's extra rules and density in the signed-off
+  runs, and the SRAMs are the kit's black boxes in DRC and LVS.
+- Two mutation survivors in reset synchronizers are argued equivalent at
+  the ports in the testbench notes but not proved.
+- The setup margin at the slow corner is +0.490 ns (+0.789 ns in r17); a
+  larger margin at the setup repair after global route was not tried.
+- Capture in scan is not timed in any sign-off mode.
+- The idle power figure includes random switching on the key inputs.
