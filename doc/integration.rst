@@ -457,13 +457,20 @@ The tester drives both clocks at 40 ns (25 MHz) in scan.
      - 0
      - both held high
 
-While ``scan_mode`` is high the reset synchronizers pass the reset pins
+``scan_mode`` is raised before the first shift and stays high for the
+whole test. While it is high the reset synchronizers pass the reset pins
 straight through, so both resets must be held high while the chains
-shift. While ``scan_en`` is high every clock gate is open. ``scan_mode``
-and ``scan_en`` are timed as ``core_clk`` inputs. Only the modes ``func``
-and ``shift`` are timed in sign-off, so capture at speed is not signed
-off. ``make scan-shift`` shifted a stream through all 16 chains of the
-final netlist in sign-off run 9.
+shift. While ``scan_en`` is high every clock gate is open. A full load
+takes 1,584 shift cycles (63.4 us at 25 MHz), and the 354 bits of chain
+15 go in with the last 354 of them.
+
+Only the modes ``func`` and ``shift`` are timed in sign-off, and each
+holds ``scan_en`` and ``scan_mode`` constant. Neither their transitions
+nor capture is timed, so sign-off does not say how long ``scan_en`` needs
+to reach every scan flop and clock gate, and the tester should change it
+with the clocks stopped.
+``make scan-shift`` shifted a stream through all 16 chains of the final
+netlist in sign-off run 9.
 
 Power
 -----
@@ -562,5 +569,6 @@ Open items
   the ports in the testbench notes but not proved.
 - The setup margin at the slow corner is +0.490 ns (+0.789 ns in r17); a
   larger margin at the setup repair after global route was not tried.
-- Capture in scan is not timed in any sign-off mode.
+- Capture in scan, and the transitions of ``scan_en`` and ``scan_mode``,
+  are not timed in any sign-off mode.
 - The idle power figure includes random switching on the key inputs.
