@@ -333,10 +333,14 @@ Every input is driven by a ``sg13g2_buf_4`` and every output drives
      - ``hclk``
      -
      - 5.0 / 0.0
-   * - ``scan_in[14:0]``, ``scan_en``, ``scan_mode``, ``scan_out[14:0]``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
      - 25% of the period / 0.0
      - 25% of the period / 0.0
+   * - ``scan_en``, ``scan_mode``
+     - ``core_clk``
+     - 25% of the period / 0.0, but held constant in each mode
+     -
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
      - 25% of the period / 0.0
