@@ -27,6 +27,7 @@ def read_pins(path):
     pins = []
     pin = None
     in_pins = False
+    expected = None
     with open(path) as def_file:
         for line in def_file:
             words = line.split()
@@ -67,8 +68,8 @@ def read_pins(path):
                         pin["ports"][-1]["origin"] = (int(words[at + 2]), int(words[at + 3]))
         else:
             raise PinTableError(f"{path}: no END PINS")
-    if units is None or die is None:
-        raise PinTableError(f"{path}: no UNITS or DIEAREA before PINS")
+    if units is None or die is None or expected is None:
+        raise PinTableError(f"{path}: no UNITS, DIEAREA or PINS line")
     if len(pins) != expected:
         raise PinTableError(f"{path}: PINS says {expected}, {len(pins)} read")
     return units, die, pins
