@@ -90,6 +90,15 @@ included, with the same figures as run 8, and make exited 0 after
     antenna_strict: 6576435 gate polygons read, 0 violations
     PASS antenna_strict
 
+The strict check repeated, with its own copy of the kit's deck, what
+sign-off's antenna check judges, and that check had found the r17 fault
+by itself. It was therefore taken out of ``make signoff`` and CI after
+sign-off run 9, together with its failing copy and its make targets.
+The script stays in the history at ``4c0a24c``. The routing rules that
+the r17 fault led to stay in the flow: a diode beside each SRAM input,
+and the nets into SRAM inputs held to Metal3 to Metal5. Sign-off's
+antenna check is the antenna result that the README gives.
+
 Worst setup path at the slow corner
 -----------------------------------
 
