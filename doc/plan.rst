@@ -338,6 +338,15 @@ ends on a synchronizer's first stage. The scan ports stand in the RTL with
 ``scan_out`` tied low, and the flow replaces flops after the floorplan and
 stitches chains by location after the first global placement.
 
+Stitched before the clock tree exists, consecutive flops of a chain mostly
+hang on different leaf clock nets, and hold repair then put about 2,100
+delay cells on the scan links (run r18). Once the tree is built, each
+chain is therefore ordered again. It keeps its flops, its clock and its
+ports, and the flops of one leaf net follow one another. The leaf groups
+are walked in the same pattern as the first stitch, east along the lower
+half of the chain's strip and back west along the upper half, and the
+chain list is written again.
+
 Floorplan
 ---------
 

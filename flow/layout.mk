@@ -104,3 +104,27 @@ layout-ci: layout-check layout-check-bad
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 include flow/route.mk
+
+# the scan checks again on the final database, after the chains were ordered by leaf clock
+# net, and on a copy whose chain 3 loses a link and a scan enable
+scan-check scan-check-bad: PNR_THREADS = $(LAYOUT_THREADS)
+scan-check scan-check-bad: SHELL := /bin/bash
+.PHONY: scan-check scan-check-bad
+
+scan-check: $(LAYOUT_DIR)/vtu_final.odb scripts/check_floorplan.tcl
+	CHECK_DB=$(LAYOUT_DIR)/vtu_final.odb CHECK_SETTINGS=flow/settings.tcl CHECK_ONLY="scan_chains scan_enable" \
+		$(PNR_CMD) scripts/check_floorplan.tcl < /dev/null > $(LAYOUT_DIR)/logs/check_scan.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(LAYOUT_DIR)/logs/check_scan.log; \
+		scripts/open_items.sh check_floorplan $(LAYOUT_DIR)/logs/check_scan.log $$status
+
+scan-check-bad: $(LAYOUT_DIR)/vtu_final.odb scripts/check_floorplan.tcl tests/cases/scan_bad/edit.tcl
+	CHECK_DB=$(LAYOUT_DIR)/vtu_final.odb CHECK_SETTINGS=flow/settings.tcl CHECK_ONLY="scan_chains scan_enable" \
+		CHECK_EDIT=tests/cases/scan_bad/edit.tcl $(PNR_CMD) scripts/check_floorplan.tcl \
+		< /dev/null > $(LAYOUT_DIR)/logs/check_scan_bad.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(LAYOUT_DIR)/logs/check_scan_bad.log; \
+		if [ $$status -eq 0 ]; then echo "scan-check-bad: the spoiled layout passed"; exit 1; fi; \
+		for name in scan_chains scan_enable; do \
+			grep -q "^FAIL $$name:" $(LAYOUT_DIR)/logs/check_scan_bad.log \
+				|| { echo "scan-check-bad: $$name did not fail"; exit 1; }; \
+		done; \
+		echo "scan-check-bad: failed as expected"

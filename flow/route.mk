@@ -3,15 +3,16 @@ LAYOUT_FAST_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_std
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 export LAYOUT_FAST_LIBS
 
-ROUTE_STAGES := 7_cts 8_repair 9_groute 10_droute 11_eco
+ROUTE_STAGES := 7_cts 7_scan_order 8_repair 9_groute 10_droute 11_eco
 ROUTE_DBS    := $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_DIR)/$(stage).odb) $(LAYOUT_DIR)/vtu_final.odb
 ROUTE_COMMON := $(LAYOUT_COMMON)
 
 $(ROUTE_DBS): PNR_THREADS = $(LAYOUT_THREADS)
 
-.PHONY: cts repair groute droute eco route gds
+.PHONY: cts scan-order repair groute droute eco route gds
 
 cts: $(LAYOUT_DIR)/7_cts.odb
+scan-order: $(LAYOUT_DIR)/7_scan_order.odb
 repair: $(LAYOUT_DIR)/8_repair.odb
 groute: $(LAYOUT_DIR)/9_groute.odb
 droute: $(LAYOUT_DIR)/10_droute.odb
@@ -22,8 +23,12 @@ gds: $(LAYOUT_DIR)/vtu_final.gds
 $(LAYOUT_DIR)/7_cts.odb: flow/cts.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/6_dplace.odb
 	$(call layout_stage,flow/cts.tcl,$(LAYOUT_DIR)/6_dplace.odb,$@)
 
-$(LAYOUT_DIR)/8_repair.odb: flow/repair.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/7_cts.odb
-	$(call layout_stage,flow/repair.tcl,$(LAYOUT_DIR)/7_cts.odb,$@)
+# chains ordered again by leaf clock net; also writes the chain list again
+$(LAYOUT_DIR)/7_scan_order.odb: flow/scan_order.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/7_cts.odb
+	$(call layout_stage,flow/scan_order.tcl,$(LAYOUT_DIR)/7_cts.odb,$@)
+
+$(LAYOUT_DIR)/8_repair.odb: flow/repair.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/7_scan_order.odb
+	$(call layout_stage,flow/repair.tcl,$(LAYOUT_DIR)/7_scan_order.odb,$@)
 
 $(LAYOUT_DIR)/9_groute.odb: flow/groute.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(LAYOUT_DIR)/8_repair.odb
 	$(call layout_stage,flow/groute.tcl,$(LAYOUT_DIR)/8_repair.odb,$@)

@@ -37,7 +37,14 @@ proc result {name passed detail} {
         incr ::failures
     }
 }
+# CHECK_ONLY names the checks to run on a later stage's database
+set only [expr {[info exists ::env(CHECK_ONLY)] ? $::env(CHECK_ONLY) : ""}]
+set ran {}
 proc check {name body} {
+    if {$::only ne "" && $name ni $::only} {
+        return
+    }
+    lappend ::ran $name
     if {[catch {uplevel #0 $body} message]} {
         result $name 0 "could not be evaluated: $message"
     }
@@ -471,5 +478,10 @@ check reserved_tracks {
         "[llength $centres] reserved $reserved_m5_layer tracks from y $reserved_m5_offset um every $reserved_m5_period um, $missing without a blockage"
 }
 
+foreach name $only {
+    if {$name ni $ran} {
+        result $name 0 "no such check"
+    }
+}
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]
