@@ -48,13 +48,15 @@ global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 # timing repair on the global routes
 # The estimate here takes each wire's own layer, where the placement stages take Metal3
 # for every signal wire. That reads slower than the placement did and about 0.7 ns slower
-# than extraction on the read-back mux of the table commands, so the repair here keeps the
-# margin that extraction gives back.
+# than extraction on the read-back mux of the table commands. The setup repair here sizes
+# every cell for slack and area, down to its margin. With 0.1 ns it sized the egress
+# read-back path down and took its sign-off slack from +0.79 to +0.49 ns (runs r17 and
+# r18), so it keeps 0.4 ns.
 estimate_parasitics -global_routing
 report_clock_slack routed_estimate
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.1
 regroup_channel_cells
 

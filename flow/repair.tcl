@@ -42,8 +42,9 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 puts "repair: repair_design added [expr {[cell_count] - $before}] cells"
 
 # setup
-# Setup reads worse at global route than on the placement, so repair aims past zero.
-set setup_margin 0.3
+# Setup reads up to 0.6 ns worse on the global routes than on the placement. The repair
+# sizes cells down for area only as far as this margin, so it keeps 0.5 ns in hand.
+set setup_margin 0.5
 set before [cell_count]
 repair_timing -setup -setup_margin $setup_margin
 puts "repair: setup repair added [expr {[cell_count] - $before}] cells"
