@@ -37,6 +37,10 @@ set channel_track_share 0.5
 set channel_density 0.5
 set sram_hold_budget 800
 set hold_cells_per_data_pin [expr {$sram_hold_budget / 768.0}]
+
+# hold cells outside the SRAM inputs, as derived in the design plan (Timing repair)
+set scan_hold_budget 800
+set functional_hold_budget 400
 set hold_cell sg13g2_dlygate4sd3_1
 set input_driver sg13g2_buf_2
 

@@ -507,10 +507,12 @@ check hold_budget {
         }
         incr [expr {$to_scan ? "scan" : "other"}]
     }
-    puts "INFO hold_budget: $scan hold cells drive a scan input directly, $other others are on functional paths"
     set count [dict size $sram_hold]
-    result hold_budget [expr {$sram_pins > 0 && $count <= $sram_hold_budget}] \
-        "$count hold cells on the way into $sram_pins SRAM inputs against a budget of $sram_hold_budget"
+    result hold_budget [expr {$sram_pins > 0 && $count <= $sram_hold_budget
+        && $scan <= $scan_hold_budget && $other <= $functional_hold_budget}] \
+        [join [list "$count hold cells on the way into $sram_pins SRAM inputs (budget $sram_hold_budget)" \
+            "$scan driving a scan input directly (budget $scan_hold_budget)" \
+            "$other on functional paths (budget $functional_hold_budget)"] ", "]
 }
 
 # global route overflow
