@@ -39,12 +39,14 @@ signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # the whole sign-off from a clean checkout: the layout to GDS, the project's own checks, then
-# every check of the sign-off command; it fails if either part fails.
+# every check of the sign-off command; it fails if either part fails. SIGNOFF_ARGS passes
+# --record or --release on.
 signoff: build/layout/vtu_final.gds
 	status=0; \
-	$(MAKE) --keep-going xcheck bench layout-check rules-report sram-reset-check equiv \
+	$(MAKE) --keep-going xcheck bench layout-check scan-check rules-report sram-reset-check equiv \
 		scan-shift clock-report power-sources-check || status=1; \
-	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/full || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full || status=1; \
+	$(MAKE) slack-groups || status=1; \
 	exit $$status
 
 # testbench runs
@@ -101,7 +103,7 @@ signoff-layout: build/layout/vtu_final.odb
 
 ci:
 	$(MAKE) --keep-going validate signoff-function xcheck xcheck-bad synth layout-ci early \
-		route rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci \
+		route scan-check scan-check-bad rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci \
 		scan-shift scan-shift-bad clock-report clock-report-bad power-sources-check power-sources-check-bad \
 		signoff-layout
 

@@ -67,3 +67,19 @@ power-sources-check-bad: $(LAYOUT_DIR)/3_pdn.odb tests/cases/power_sources_bad/m
 	if cmp -s $(LAYOUT_DIR)/pdn_sources.toml $(LAYOUT_DIR)/logs/power_sources_bad.toml; then \
 		echo "power-sources-check-bad: the moved point passed"; exit 1; fi
 	@echo "power-sources-check-bad: failed as expected"
+
+# worst setup slack by path group at the slow corner, mode func, on the parasitics that the
+# whole sign-off run extracted and with the Liberty views that it reads
+GROUPS_SPEF := $(SIGNOFF_DIR)/full/parasitics/slow_1p08V_125C.spef
+GROUPS_LIBS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: slack-groups
+
+slack-groups: $(LAYOUT_DIR)/vtu_final.odb scripts/slack_groups.tcl $(LAYOUT_TIMING)
+	@mkdir -p $(LAYOUT_DIR)/reports
+	GROUPS_DEF=$(LAYOUT_DIR)/vtu_final.def GROUPS_SPEF=$(GROUPS_SPEF) GROUPS_LIBS="$(GROUPS_LIBS)" \
+		GROUPS_LEFS="$(LAYOUT_LEFS)" GROUPS_SDC=$(FUNC_SDC) \
+		$(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit scripts/slack_groups.tcl < /dev/null \
+		> $(LAYOUT_DIR)/logs/slack_groups.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/slack_groups.log; exit 1; }
+	sed -n '/^group /,$$p' $(LAYOUT_DIR)/logs/slack_groups.log | tee $(LAYOUT_DIR)/reports/slack_groups.rpt
