@@ -6,3 +6,28 @@ include = ["signoff/vtu.limits.toml", "signoff/power_sources.toml", "signoff/vtu
 [decks]
 extra_rules = false
 density = true
+
+# hand-off views for the chip, committed and made again by make views
+[[rebuilt]]
+committed = "views/vtu.lef"
+built = "build/views/vtu.lef"
+
+[[rebuilt]]
+committed = "views/vtu_slow_1p08V_125C.lib"
+built = "build/views/vtu_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/vtu_typ_1p20V_25C.lib"
+built = "build/views/vtu_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/vtu_fast_1p32V_m40C.lib"
+built = "build/views/vtu_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/vtu_func.sdc"
+built = "build/views/vtu_func.sdc"
+
+[[rebuilt]]
+committed = "views/vtu_shift.sdc"
+built = "build/views/vtu_shift.sdc"
