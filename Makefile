@@ -44,7 +44,7 @@ signoff-function:
 signoff: build/layout/vtu_final.gds
 	status=0; \
 	$(MAKE) --keep-going xcheck bench layout-check scan-check rules-report sram-reset-check equiv \
-		scan-shift clock-report power-sources-check || status=1; \
+		scan-shift clock-report power-sources-check views views-check || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full || status=1; \
 	$(MAKE) slack-groups || status=1; \
 	exit $$status
@@ -105,7 +105,7 @@ ci:
 	$(MAKE) --keep-going validate signoff-function xcheck xcheck-bad synth layout-ci early \
 		route scan-check scan-check-bad rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci \
 		scan-shift scan-shift-bad clock-report clock-report-bad power-sources-check power-sources-check-bad \
-		signoff-layout
+		views views-check views-check-bad signoff-layout
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
