@@ -558,3 +558,59 @@ every leaf net whose first register arrives more than 0.18 ns before the
 latest register gets a buffer ahead of its registers, where that buffer
 keeps it no later than the latest register. The changed nets are then
 routed again, the new trunk nets on Metal4 and Metal5.
+
+Timing repair
+-------------
+
+Timing is repaired at two stages, both at the slow and the fast corner.
+Each setup repair sizes every cell for slack and area together, and gives
+slack away to area only down to its setup margin, so the margin is what a
+path keeps when the repair ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wire estimate
+     - Setup margin
+     - Hold margin
+   * - after the clock tree and the scan order
+     - placement, every signal wire at Metal3's resistance and capacitance
+     - 0.5 ns
+     - 0.1 ns
+   * - global route
+     - each wire on its own layers
+     - 0.4 ns
+     - 0.1 ns
+
+Setup reads up to 0.6 ns worse on the global routes than on the
+placement, so the first repair keeps 0.5 ns. On the global routes the
+read-back multiplexer of the table commands reads about 0.7 ns slower
+than extraction. With a margin of 0.1 ns there, the repair sized that
+path down, and its sign-off slack fell from +0.79 to +0.49 ns (runs r17
+and r18). With 0.4 ns it keeps about 0.3 ns more than sign-off needs
+after extraction. The flow times with the kit's Liberty files, which read
+the worst path of r18 0.13 ns slower than the copies that sign-off reads,
+so the flow's figures are the more pessimistic. Detailed routing and the
+clock trim on the routed layout repair nothing.
+
+Hold into the SRAMs is large, so hold is repaired to 0.1 ns at both
+corners. The hold cells are budgeted by where they sit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells
+     - Budget
+     - Derivation
+   * - on the way into SRAM inputs
+     - 800
+     - about one per data pin of the 12 SRAMs (768), placed in the channels
+   * - on scan links
+     - 800
+     - about 6,300 links join two leaf clock nets after the scan order,
+       and about one in nine such links needed a cell in run r18
+   * - on functional paths
+     - 400
+     - 266 in run r18, mostly short paths between registers on different
+       leaf nets, with half as many again in hand

@@ -249,6 +249,9 @@ dict for {chain members} $chains {
                 break
             }
             set input_net [[lindex [buffer_ports $buffer] 0] getNet]
+            if {[llength [$input_net getBTerms]]} {
+                break
+            }
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $net
             incr removed
@@ -274,6 +277,17 @@ dict for {chain members} $chains {
     set in_net [port_net scan_in\[$chain\]]
     set in_box [[lindex [$in_net getBTerms] 0] getBBox]
     set start [list [$in_box xCenter] [$in_box yCenter]]
+
+    # the port's own buffer stays and drives the first flop
+    set port_loads [$in_net getITerms]
+    if {[llength $port_loads] == 1 && [is_plain_buffer [[lindex $port_loads 0] getInst]]} {
+        set output [lindex [buffer_ports [[lindex $port_loads 0] getInst]] 1]
+        set in_net [$output getNet]
+        if {$in_net eq "NULL"} {
+            set in_net [odb::dbNet_create $block [[$output getInst] getName]_out]
+            $output connect $in_net
+        }
+    }
     set ordered [keep_end [leaf_order $members $start] $clock]
     if {[llength $ordered] != [llength $members]} {
         error "scan order: chain $chain lost flops"
@@ -294,10 +308,19 @@ dict for {chain members} $chains {
         set here [list $x $y]
     }
 
-    # scan_out moves to the new last flop; a buffer left driving nothing goes
+    # scan_out, or its port buffer, moves to the new last flop; a buffer left driving nothing
+    # goes
     set out [$block findBTerm scan_out\[$chain\]]
     set old [$out getNet]
-    $out disconnect
+    set port_buffer ""
+    if {$old ne "NULL" && [set driver [net_driver $old]] ne "" && [is_plain_buffer [$driver getInst]]
+        && [llength [$old getITerms]] == 1} {
+        set port_buffer [lindex [buffer_ports [$driver getInst]] 0]
+        set old [$port_buffer getNet]
+        $port_buffer disconnect
+    } else {
+        $out disconnect
+    }
     while {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
         set buffer [[lindex [$old getITerms] 0] getInst]
         if {[is_scan_flop [$buffer getMaster]] || ![is_plain_buffer $buffer]} {
@@ -309,7 +332,11 @@ dict for {chain members} $chains {
         incr removed
         set old $input_net
     }
-    $out connect $previous
+    if {$port_buffer ne ""} {
+        $port_buffer connect $previous
+    } else {
+        $out connect $previous
+    }
 
     incr shared_after [leaf_links $ordered]
     dict set chains $chain $ordered
