@@ -39,16 +39,14 @@ signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # the whole sign-off from a clean checkout: the layout to GDS, the project's own checks, then
-# every check of the sign-off command; it fails if either part fails. The strict antenna
-# check, which runs on one core for over an hour, runs beside the others.
+# every check of the sign-off command; it fails if either part fails. SIGNOFF_ARGS passes
+# --record or --release on.
 signoff: build/layout/vtu_final.gds
 	status=0; \
-	$(MAKE) antenna-strict > build/layout/antenna_strict.log 2>&1 & strict=$$!; \
-	$(MAKE) --keep-going xcheck bench layout-check rules-report sram-reset-check equiv \
-		scan-shift clock-report power-sources-check || status=1; \
-	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/full || status=1; \
-	wait $$strict || status=1; \
-	tail -4 build/layout/antenna_strict.log; \
+	$(MAKE) --keep-going xcheck bench layout-check scan-check rules-report sram-reset-check equiv \
+		scan-shift clock-report power-sources-check views views-check || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full || status=1; \
+	$(MAKE) slack-groups || status=1; \
 	exit $$status
 
 # testbench runs
@@ -105,9 +103,10 @@ signoff-layout: build/layout/vtu_final.odb
 
 ci:
 	$(MAKE) --keep-going validate signoff-function xcheck xcheck-bad synth layout-ci early \
-		route pin-table-check pin-table-check-bad rules-report rules-report-bad sram-reset-check sram-reset-check-bad equiv-ci \
+		route scan-check scan-check-bad pin-table-check pin-table-check-bad rules-report rules-report-bad \
+		sram-reset-check sram-reset-check-bad equiv-ci \
 		scan-shift scan-shift-bad clock-report clock-report-bad power-sources-check power-sources-check-bad \
-		antenna-strict-bad signoff-layout
+		views views-check views-check-bad signoff-layout
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
@@ -121,4 +120,5 @@ record-picture: build/layout/vtu_place.png
 include flow/equiv.mk
 include flow/scan_check.mk
 include flow/clock_report.mk
+include flow/views.mk
 include flow/docs.mk
