@@ -17,45 +17,53 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views``. It reads the routed database of the layout flow, so it
-rebuilds the layout first when the sources are newer than it.
+``build/views``, and the abstract, the timing views and the constraints
+are committed under ``views/``. Sign-off's ``rebuilt`` check compares the
+committed copies with those just built. How each view is made, and what
+its checks cover, is given in the Hand-off views of vtu
+(``views/README.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in ``build/views``
+     - File
+     - Committed under ``views/``
      - Corners or modes
    * - layout
      - ``vtu.gds``
+     - no
      -
    * - abstract
      - ``vtu.lef``
+     - yes
      -
    * - timing model
      - ``vtu_slow_1p08V_125C.lib``, ``vtu_typ_1p20V_25C.lib``, ``vtu_fast_1p32V_m40C.lib``
+     - yes
      - slow, typical and fast, mode ``func``
-   * - logical netlist
+   * - constraints
+     - ``vtu_func.sdc``, ``vtu_shift.sdc``
+     - yes
+     - ``func`` and ``shift``
+   * - logical netlist, without fill and antenna cells
      - ``vtu.v``
+     - no
      -
-   * - physical netlist (every cell, fill and antenna diodes included, with supply pins)
+   * - physical netlist, with fill, antenna diodes and supply connections
      - ``vtu_physical.v``
+     - no
      -
    * - parasitics
      - ``vtu_slow_1p08V_125C.spef``, ``vtu_typ_1p20V_25C.spef``, ``vtu_fast_1p32V_m40C.spef``
+     - no
      - slow, typical and fast
-   * - constraints
-     - ``vtu_func.sdc``, ``vtu_shift.sdc``
-     - ``func`` and ``shift``
 
 The corners are those of sign-off: slow at 1.08 V and 125 C, typical at
-1.20 V and 25 C, fast at 1.32 V and -40 C. The Liberty views are timed
-with the clocks propagated on each corner's extracted wires. The
-abstract's Metal5 obstruction leaves every reserved track open (see
-Reserved Metal5 tracks).
-
-Copies of the LEF, Liberty and SDC views are committed under ``views/``.
-Their file names are to be listed here once those copies are committed.
+1.20 V and 25 C, fast at 1.32 V and -40 C. The abstract's Metal5
+obstruction leaves every reserved track open (see Reserved Metal5
+tracks). The reset pins' bounds are in the SDC views only, because a
+Liberty arc cannot carry them.
 
 Outline and orientation
 -----------------------
@@ -564,15 +572,20 @@ added here.
 Open items
 ----------
 
-- Hold repair adds about 2,100 delay cells on the scan shift paths, where
-  chains cross leaf clock nets; ordering the chains by leaf net after the
-  tree is built was not tried.
+- In r18, hold repair adds about 2,100 delay cells on the scan shift
+  paths, where chains cross leaf clock nets. The flow now orders each
+  chain again by leaf net after the clock tree (Lutetium-VTU design plan,
+  Modes), which keeps every chain's flops, clock and ports, so the chain
+  lengths above stand. No signed-off layout has that order yet.
 - DRC has run without the kit's extra rules and density in the signed-off
   runs, and the SRAMs are the kit's black boxes in DRC and LVS.
 - Two mutation survivors in reset synchronizers are argued equivalent at
   the ports in the testbench notes but not proved.
-- The setup margin at the slow corner is +0.490 ns (+0.789 ns in r17); a
-  larger margin at the setup repair after global route was not tried.
+- The setup margin at the slow corner is +0.490 ns in r18 (+0.789 ns in
+  r17). The flow now keeps 0.4 ns at the setup repair on the global
+  routes (Lutetium-VTU design plan, Timing repair), and no signed-off
+  layout has that margin yet. The timing figures of these notes are those
+  of r18.
 - Capture in scan, and the transitions of ``scan_en`` and ``scan_mode``,
   are not timed in any sign-off mode.
 - The idle power figure includes random switching on the key inputs.
