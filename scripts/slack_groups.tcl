@@ -36,6 +36,7 @@ group_path -name ahb_ports -to $bus_outputs
 group_path -name crossings -from $core_registers -to $bus_registers
 group_path -name crossings -from $bus_registers -to $core_registers
 group_path -name crossings -from [get_ports core_rst_n]
+group_path -name crossings -from [get_ports hresetn] -to [get_cells {u_ahb_rst_core_rst.stage* u_both_rst_core.stage*}]
 group_path -name core_clk -from $core_registers -to $core_registers
 group_path -name hclk -from $bus_registers -to $bus_registers
 

@@ -1,11 +1,10 @@
 include = ["signoff/vtu.limits.toml", "signoff/power_sources.toml", "signoff/vtu_common.toml"]
 
 # The extra rules of the kit's deck are left out of the main run, as a release run of over
-# 10,000 cells leaves them out; signoff/vtu_drc_full.toml runs them on the same layout.
-# Density is judged after fill.
+# 10,000 cells leaves them out. The block carries no metal or active fill, so density is
+# left out too. signoff/vtu_drc_full.toml runs both on the same layout.
 [decks]
 extra_rules = false
-density = true
 
 # hand-off views for the chip, committed and made again by make views
 [[rebuilt]]
