@@ -25,7 +25,7 @@ read_sdc $::env(GROUPS_SDC)
 # groups
 set keys [get_ports {ig_key_* eg_key_*}]
 set actions [get_ports {ig_act_* eg_act_*}]
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set bus_outputs [get_ports {hreadyout hresp hrdata*}]
 set core_registers [all_registers -clock core_clk]
 set bus_registers [all_registers -clock hclk]
@@ -33,6 +33,7 @@ group_path -name key_inputs -from $keys
 group_path -name action_outputs -to $actions
 group_path -name ahb_ports -from $bus_inputs
 group_path -name ahb_ports -to $bus_outputs
+group_path -name ahb_ports -from [get_ports hresetn] -to $bus_registers
 group_path -name crossings -from $core_registers -to $bus_registers
 group_path -name crossings -from $bus_registers -to $core_registers
 group_path -name crossings -from [get_ports core_rst_n]
