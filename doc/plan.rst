@@ -588,8 +588,8 @@ placement, so the first repair keeps 0.5 ns. On the global routes the
 read-back multiplexer of the table commands reads about 0.7 ns slower
 than extraction. With a margin of 0.1 ns there, the repair sized that
 path down, and its sign-off slack fell from +0.79 to +0.49 ns (runs r17
-and r18). With 0.4 ns it keeps about 0.3 ns more than sign-off needs
-after extraction. The flow times with the kit's Liberty files, which read
+and r18). With 0.4 ns the worst sign-off slack at the slow corner is
++0.81 ns (run r19). The flow times with the kit's Liberty files, which read
 the worst path of r18 0.13 ns slower than the copies that sign-off reads,
 so the flow's figures are the more pessimistic. Detailed routing and the
 clock trim on the routed layout repair nothing.

@@ -250,3 +250,77 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,380,611 (sign-off)
+   * - r19a
+     - d088143
+     - GDS; sign-off layout checks: electrical fails on five scan outputs left without their port buffer
+     - +1.046 (sign-off)
+     - 0.000
+     - met
+     - +0.083 ns (sign-off, fast)
+     - 0
+     - 0
+     - 
+   * - r19
+     - a75e5a9
+     - GDS; 14 sign-off layout checks pass (``runs/r19_scan_order_margins.rst``)
+     - +0.809 (sign-off)
+     - 0.000
+     - met
+     - +0.088 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,344,831 (sign-off)
+
+Sign-off of r18
+---------------
+
+Run r18 is recorded in ``runs/r17_r18_channels.rst`` (commits
+``fa72a41`` and ``44ffe3b``, with the netlist, floorplan and placement of
+run r16). Sign-off run 7 built it from a clean clone of ``44ffe3b`` to GDS,
+passed every check of the project's own, and gave SIGNOFF PASS in a whole
+``signoff run --record`` (29 checks; frozen, rebuilt, levels and faults do
+not apply, and record is not judged in a run that writes it). It renewed
+``runs/signoff.csv``. The CI command passed on the same commit from a
+clean clone with an empty home folder (2,680 s). Sign-off run 8 is
+``make signoff`` in a clean clone of ``04e3414``, which adds only
+documents and the renewed record: it exited 0 after 3,365 s with every
+check of the project's own passing and SIGNOFF PASS in 30 checks, the
+record included. The design was signed off at that commit.
+
+After sign-off run 8 the same layout passed a strict antenna check on the
+merged GDS, SRAMs included, which counts a diode for a layer only if the
+net reaches it by that layer (0 violations over 6,576,435 gates), and the
+worst setup path was traced (``runs/r18_strict_antenna_setup.rst``).
+Neither changed the layout. Sign-off run 9, ``make signoff`` in a clean
+clone of ``5f806ac`` with the strict check beside the others, rebuilt the
+same layout and exited 0 after 5,351 s: every own check passed, the
+strict check among them, and SIGNOFF PASS in 30 checks, the record
+included; the design was signed off at that commit too. Runs 7 to 9 gave the same figures.
+
+Two faults that the whole runs found were fixed on the way. The leaf
+buffers of the registers inside the SRAM channels had been legalized below
+the SRAM band, and 16 register clock pins read 159 ps at the typical
+corner against 150 (r16); they now join the channel, and the worst reads
+70 ps. Long Metal2 runs into SRAM inputs met the gate before their diode
+(antenna ratio 403.68 against 200 in r17); those nets now route on Metal3
+to Metal5.
+
+Whole sign-off runs of r17 and r18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sign-off run 6, r17 (``fa72a41``)
+     - 28 checks pass; antenna failed on one SRAM address net (ratio 403.68 against 200), fixed in r18
+   * - sign-off run 7, r18 (``44ffe3b``), with ``--record``
+     - SIGNOFF PASS, 29 checks; frozen, rebuilt, levels and faults do not apply
+   * - sign-off run 8, r18 (``04e3414``), ``make signoff``
+     - SIGNOFF PASS, 30 checks, the record included; frozen, rebuilt, levels and faults do not apply
+   * - sign-off run 9, r18 (``5f806ac``), ``make signoff``
+     - SIGNOFF PASS, 30 checks, the record included, same figures as run 8; strict antenna check 0 violations
+   * - own checks, every run
+     - four-state check, bench, floorplan and scan check, rules report, SRAM fan-in reset check, equivalence proof (74 s), scan shift (16 chains), clock report at three corners and the feed point comparison all pass
+   * - strict antenna check, r18 (``4c0a24c`` on sign-off run 8's GDS)
+     - pass, 0 violations, 5,293 s on one core (``runs/r18_strict_antenna_setup.rst``)

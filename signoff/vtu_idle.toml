@@ -4,7 +4,6 @@ include = ["signoff/vtu.limits.toml", "signoff/power_sources.toml", "signoff/vtu
 
 [decks]
 extra_rules = false
-density = true
 
 # The window is the idle stretch that the run prints, after the tables are written and
 # lookups enabled, so that programming traffic is left out.
