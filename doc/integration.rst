@@ -563,11 +563,58 @@ of these 1.5 mW should go. That estimate was not measured.
 Left to the chip by the DRC rules
 ---------------------------------
 
-The block's GDS carries no metal fill. Its rows are filled with the kit's
-plain fill cells. TopMetal2 is left to the chip, fill included. The
-result of the kit's density rules and extra rules on the r18 GDS, and the
-layers on which the block must be filled before the chip is, are to be
-added here.
+The block's GDS carries no metal or active fill. Its rows are filled with
+the kit's plain fill cells, and TopMetal2 is left to the chip. The kit's
+density rules, run on the r18 GDS (``runs/drc_full_r18.rst``), find every
+density below its minimum, and none above a maximum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rule and minimum
+     - Block, global
+     - Block, worst 800 x 800 um window
+   * - Activ
+     - AFil.g, 35% global
+     - 33.3%
+     - within AFil.g2 (25%)
+   * - Metal1
+     - M1.j, 35% global
+     - 28.5%
+     - within M1Fil.h (25%)
+   * - Metal2
+     - M2.j 35%, M2Fil.h 25%
+     - 16.9%
+     - 8.9%
+   * - Metal3
+     - M3.j 35%, M3Fil.h 25%
+     - 20.2%
+     - 13.0%
+   * - Metal4
+     - M4.j 35%, M4Fil.h 25%
+     - 20.2%
+     - 7.6%
+   * - Metal5
+     - M5.j 35%, M5Fil.h 25%
+     - 5.8%
+     - 2.4%
+   * - TopMetal1
+     - TM1.c, 25% global
+     - 5.8%
+     -
+   * - TopMetal2
+     - TM2.c, 25% global
+     - none
+     -
+
+The chip's fill must therefore cover the block on Activ, Metal1 to
+Metal5 and TopMetal1, and keep clear of every reserved Metal5 track and
+of the TopMetal1 straps. The global densities of the final layout r19 differ
+from these by at most 0.3 points. Of the kit's extra rules, the latch-up rules LU.a and LU.d give no
+marker on the r18 GDS. The other parts (LU.c, LU.c1, LU.d1, the slit
+rules Slt.h3 and Slt.h4, and the LBE, MIM and remaining rules) did not
+finish there and are open.
 
 Open items
 ----------
