@@ -121,3 +121,4 @@ record-picture: build/layout/vtu_place.png
 include flow/equiv.mk
 include flow/scan_check.mk
 include flow/clock_report.mk
+include formal/formal.mk

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# usage: formal/epoch.sh none|MUTANT OUT_DIR [SECONDS]
+set -euo pipefail
+
+design=$1
+out=$(realpath -m "$2")
+seconds=${3:-36000}
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+rtl_files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+rm -rf "$out"
+mkdir -p "$out"
+python3 "$root/formal/plant.py" "$root/rtl" "$out/rtl" "$design"
+
+# the tables are cut away as for the command path: their read data are free inputs
+{
+  echo "read_verilog -sv $root/formal/cells.v"
+  echo "read_slang --top vtu --ignore-assertions $(for f in $rtl_files; do printf '%s ' "$out/rtl/$(basename "$f")"; done)"
+  echo "hierarchy -top vtu"
+  echo "proc"
+  echo "flatten"
+  for pipe in u_ig u_eg; do
+    for signal in tpid_rdata root_rdata l2_rdata spill_rdata l3_rdata lane_rdata profile_rdata \
+        ctrl_enable_rdata ctrl_pointer_rdata action_rdata pcp_rdata; do
+      echo "expose -input w:$pipe.u_tcmd.$signal"
+    done
+  done
+  echo "expose w:u_ahb.phase_q w:u_ahb.rsp_valid_q w:u_ahb.rsp_q w:u_ahb.epoch_q w:u_ahb.cmd_valid_q"
+  echo "expose w:u_both_rst_ahb.stage1_q w:u_both_rst_ahb.stage2_q w:u_cmd_fifo.rptr_q w:u_rsp_fifo.wptr_q"
+  echo "opt_clean"
+  echo "read_verilog -sv -formal $root/formal/vtu_env.sv $root/formal/epoch_rules.sv"
+  echo "hierarchy -top epoch_rules"
+  echo "proc"
+  echo "flatten"
+  echo "setundef -undriven -anyseq"
+  echo "opt_clean"
+  echo "setundef -zero -init"
+  echo "stat"
+  echo "write_rtlil $out/model.il"
+} > "$out/model.ys"
+yosys -q -l "$out/model.log" "$out/model.ys" > /dev/null
+
+cat > "$out/aiger.ys" <<YS
+read_rtlil $out/model.il
+hierarchy -top epoch_rules
+proc
+flatten
+clk2fflogic
+setundef -undriven -anyseq
+opt -full
+techmap
+opt -fast
+dffunmap
+aigmap
+opt_clean
+stat
+write_aiger -zinit $out/model.aig
+YS
+yosys -q -l "$out/aiger.log" "$out/aiger.ys" > /dev/null
+
+# only the cone of the property is kept, the rules stay as constraints
+cd "$out"
+timeout $((seconds + 600)) yosys-abc -c "read_aiger model.aig; print_stats; scorr -c; fold; strash; scleanup; print_stats; \
+  pdr -T $seconds; print_stats; write_cex -a counterexample.aiw" > proof.log 2>&1 || true
+grep -E 'Invariant F|Property proved|was asserted|UNDECIDED|Reached timeout' proof.log | tail -3
+grep -q '^Property proved' proof.log
