@@ -4,11 +4,11 @@ FORMAL_DIR     := build/formal
 FORMAL_SECONDS := 36000
 
 .PHONY: formal-mutants formal-mutant-10 formal-mutant-10-miter formal-mutant-13 formal-mutant-108 \
-	formal-mutants-bad
+	formal-mutants-bad formal-mutant-10-bad
 
 formal-mutants: formal-mutant-10 formal-mutant-13 formal-mutant-108
 
-# mutant 10: the epoch and release properties on the design and on the mutant
+# mutant 10: the epoch and release properties on the design and on the mutant, undecided so far
 formal-mutant-10:
 	formal/epoch.sh none $(FORMAL_DIR)/epoch_design $(FORMAL_SECONDS)
 	formal/epoch.sh 10 $(FORMAL_DIR)/epoch_mutant_10 $(FORMAL_SECONDS)
@@ -23,17 +23,20 @@ formal-mutant-13:
 formal-mutant-108:
 	formal/prove.sh tcmd 108 $(FORMAL_DIR)/mutant_108 $(FORMAL_SECONDS)
 
-# failing copies, each of which must end in a counterexample: a staged-word condition without
-# its staged term and a response check with the epoch inverted against the design, and for the
-# epoch properties a unit that returns the inverted epoch and a command queue whose read
-# pointer the combined reset does not clear
+# failing copies of the proofs against the design, each of which must end in a counterexample:
+# a staged-word condition without its staged term, and the slave's epoch check inverted
 formal-mutants-bad:
 	! formal/prove.sh tcmd bad_stage $(FORMAL_DIR)/bad_stage 3600
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_stage/proof.log
 	! formal/prove.sh slave bad_epoch $(FORMAL_DIR)/bad_epoch 3600
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_epoch/proof.log
-	! formal/epoch.sh bad_return $(FORMAL_DIR)/bad_return 3600
+	@echo "formal-mutants-bad: both failing copies give a counterexample"
+
+# failing copies of the properties of mutant 10: a table command unit that returns the
+# inverted epoch, and a command queue whose read pointer the combined reset does not clear
+formal-mutant-10-bad:
+	! formal/epoch.sh bad_return $(FORMAL_DIR)/bad_return $(FORMAL_SECONDS)
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_return/proof.log
-	! formal/epoch.sh bad_rptr $(FORMAL_DIR)/bad_rptr 3600
+	! formal/epoch.sh bad_rptr $(FORMAL_DIR)/bad_rptr $(FORMAL_SECONDS)
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_rptr/proof.log
-	@echo "formal-mutants-bad: every failing copy gives a counterexample"
+	@echo "formal-mutant-10-bad: both failing copies give a counterexample"

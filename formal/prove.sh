@@ -83,7 +83,7 @@ vtu_copy() {
   echo "design -copy-from gold -as gold gold"
   echo "design -copy-from gate -as gate gate"
   echo "miter -equiv -flatten -make_assert -make_outputs gold gate miter"
-  echo "read_verilog -sv -formal $root/formal/vtu_env.sv $root/formal/$rules.sv"
+  echo "read_verilog -sv -formal -I $root/formal $root/formal/$rules.sv"
   echo "hierarchy -top $rules"
   echo "proc"
   echo "flatten"

@@ -14,11 +14,6 @@ module vtu_rules (
     .in_scan_mode  (1'b0)
   );
 
-  vtu_env u_env (
-    .core_clk   (core_clk),
-    .hclk       (hclk),
-    .core_rst_n (core_rst_n),
-    .hresetn    (hresetn)
-  );
+`include "rules.svh"
 
 endmodule
