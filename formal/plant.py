@@ -70,8 +70,10 @@ MUTANTS = {
     "bad_stage": lambda f: stage_now(f, "assign stage_now = pending && staged && !ahb_rst;",
                                      "assign stage_now = pending && !ahb_rst;"),
     "bad_return": lambda f: write(f, "vtu_tcmd", edit(read(f, "vtu_tcmd"), "rsp_epoch <= epoch;", "rsp_epoch <= !epoch;")),
-    "bad_rptr": lambda f: write(f, "vtu_cdc_fifo", edit(read(f, "vtu_cdc_fifo"), "      rptr_q <= '0;\n    end else if (advance)",
-                                                        "      rptr_q <= rptr_q;\n    end else if (advance)")),
+    "bad_rptr": lambda f: write(f, "vtu_cdc_fifo", edit(read(f, "vtu_cdc_fifo"),
+                                                        "  always_ff @(posedge rclk or negedge rrst_n) begin\n    if (!rrst_n) begin\n"
+                                                        "      rptr_q <= '0;\n    end else if (advance) begin",
+                                                        "  always_ff @(posedge rclk) begin\n    if (advance) begin")),
     "bad_epoch": lambda f: write(f, "vtu_ahb", edit(read(f, "vtu_ahb"), "rsp_q[32] == epoch_q", "rsp_q[32] != epoch_q")),
 }
 
