@@ -1,11 +1,17 @@
 #!/usr/bin/env bash
-# usage: formal/epoch.sh none|MUTANT OUT_DIR [SECONDS]
+# usage: formal/epoch.sh EPOCH|RELEASE none|MUTANT OUT_DIR [SECONDS]
 set -euo pipefail
 
-design=$1
-out=$(realpath -m "$2")
-seconds=${3:-36000}
+property=$1
+design=$2
+out=$(realpath -m "$3")
+seconds=${4:-36000}
 root=$(cd "$(dirname "$0")/.." && pwd)
+
+case $property in
+  EPOCH|RELEASE) ;;
+  *) echo "epoch.sh: no property $property"; exit 2 ;;
+esac
 
 rtl_files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -29,7 +35,7 @@ python3 "$root/formal/plant.py" "$root/rtl" "$out/rtl" "$design"
   echo "expose w:u_ahb.phase_q w:u_ahb.rsp_valid_q w:u_ahb.rsp_q w:u_ahb.epoch_q w:u_ahb.cmd_valid_q"
   echo "expose w:u_both_rst_ahb.stage1_q w:u_both_rst_ahb.stage2_q w:u_cmd_fifo.rptr_q w:u_rsp_fifo.wptr_q"
   echo "opt_clean"
-  echo "read_verilog -sv -formal -I $root/formal $root/formal/vtu_env.sv $root/formal/epoch_rules.sv"
+  echo "read_verilog -sv -formal -D$property -I $root/formal $root/formal/vtu_env.sv $root/formal/epoch_rules.sv"
   echo "hierarchy -top epoch_rules"
   echo "proc"
   echo "flatten"

@@ -42,11 +42,18 @@ module epoch_rules (
     .hresetn    (hresetn)
   );
 
-  // a response seen while a read waits always carries the current epoch, and between the two
-  // hclk edges that release the combined reset no queue pointer or command can move
+  // a response seen while a read waits always carries the current epoch
+`ifdef EPOCH
   always @*
-    assert ((phase != READ_WAIT || !response_valid || response[32] == epoch)
-         && (!release_first || release_second
-             || (!command_valid && command_read_pointer == 3'd0 && response_write_pointer == 3'd0)));
+    assert (phase != READ_WAIT || !response_valid || response[32] == epoch);
+`endif
+
+  // between the two hclk edges that release the combined reset, no queue pointer or command
+  // can move
+`ifdef RELEASE
+  always @*
+    assert (!release_first || release_second
+         || (!command_valid && command_read_pointer == 3'd0 && response_write_pointer == 3'd0));
+`endif
 
 endmodule

@@ -8,10 +8,12 @@ FORMAL_SECONDS := 36000
 
 formal-mutants: formal-mutant-10 formal-mutant-13 formal-mutant-108
 
-# mutant 10: the epoch and release properties on the design and on the mutant, undecided so far
+# mutant 10: the release property on the design, and the epoch property on the design and on
+# the mutant, which is undecided so far
 formal-mutant-10:
-	formal/epoch.sh none $(FORMAL_DIR)/epoch_design $(FORMAL_SECONDS)
-	formal/epoch.sh 10 $(FORMAL_DIR)/epoch_mutant_10 $(FORMAL_SECONDS)
+	formal/epoch.sh RELEASE none $(FORMAL_DIR)/release_design $(FORMAL_SECONDS)
+	formal/epoch.sh EPOCH none $(FORMAL_DIR)/epoch_design $(FORMAL_SECONDS)
+	formal/epoch.sh EPOCH 10 $(FORMAL_DIR)/epoch_mutant_10 $(FORMAL_SECONDS)
 
 # mutant 10 against the design in one model of the command path, which the engine has not decided
 formal-mutant-10-miter:
@@ -35,8 +37,8 @@ formal-mutants-bad:
 # failing copies of the properties of mutant 10: a table command unit that returns the
 # inverted epoch, and a command queue whose read pointer the combined reset does not clear
 formal-mutant-10-bad:
-	! formal/epoch.sh bad_return $(FORMAL_DIR)/bad_return $(FORMAL_SECONDS)
+	! formal/epoch.sh EPOCH bad_return $(FORMAL_DIR)/bad_return $(FORMAL_SECONDS)
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_return/proof.log
-	! formal/epoch.sh bad_rptr $(FORMAL_DIR)/bad_rptr $(FORMAL_SECONDS)
+	! formal/epoch.sh RELEASE bad_rptr $(FORMAL_DIR)/bad_rptr $(FORMAL_SECONDS)
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_rptr/proof.log
 	@echo "formal-mutant-10-bad: both failing copies give a counterexample"
