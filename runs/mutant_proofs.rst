@@ -2,9 +2,10 @@ Mutant proofs
 =============
 
 The mutation check of sign-off leaves mutants 10, 13 and 108 alive. The
-testbench notes had argued them equivalent at the ports, and these runs
-prove them, with the setup in ``formal/`` described in the testbench notes,
-Mutation check. No RTL was changed and no bench run was added.
+testbench notes had argued them equivalent at the ports. These runs prove
+13 and 108, and leave 10 open, with the setup in ``formal/`` described in
+the testbench notes, Mutation check. No RTL was changed and no bench run
+was added.
 
 Sign-off mutation check
 -----------------------
@@ -23,15 +24,23 @@ passing, in 509 s:
            note: survivor 108 (control): rtl/vtu_tcmd.sv:201: '!ahb_rst' stuck at 1 in 'pending && staged && !ahb_rst', in the logic of u_ig.u_tcmd.stage_now
 
 That is 28 of 30 over all modules and 19 of 20 in control logic. The
-check's own proof, which has about a minute, decided 108 equivalent in
-earlier whole sign-off runs and not in this one.
+same run on commit ``ca5ce23`` (``--out build/signoff/mut2``), which adds
+only ``formal/``, tools notes and documents, passed in 323 s (bench 148 s,
+mutants 322 s) with 28 of 30 and 20 of 20. There the check's own proof,
+which has about a minute, decided 108 equivalent, as it had in earlier
+whole sign-off runs, and 10 and 13 survived.
 
 Results
 -------
 
-Each run is ``make TARGET`` in the worktree with ``build/`` on a local
-disk, one process per proof, with other proofs beside it. Latches are
-those of the AIGER model before and after ``scorr``.
+The proofs of 13 and 108 and the failing copies against the design ran as
+``make TARGET``. The runs of mutant 10 and its failing copies ran the same
+scripts by hand with the limits shown. Those of both properties together
+ran before the reset rules moved into ``formal/rules.svh``, which leaves
+the model as it was, and those of the epoch property alone on a copy of
+``formal/`` with the release assertion taken out, which is what ``EPOCH``
+now selects. Each proof is one process, and up to four ran side by side.
+Latches are those of the AIGER model before and after ``scorr``.
 
 .. list-table::
    :header-rows: 1
@@ -48,14 +57,26 @@ those of the AIGER model before and after ``scorr``.
      - 975, then 901
      - proved, invariant of 2,013 clauses at frame 25
      - 77 s
-   * - ``formal-mutant-10``, design
+   * - ``formal-mutant-10``, release property, design
+     - 1,285, then 428
+     - proved, invariant of 600 clauses at frame 43
+     - 14 s
+   * - both properties together, design
      - 1,285, then 428
      - undecided at frame 45, stopped at its limit
      - 3,000 s
-   * - ``formal-mutant-10``, mutant 10
-     - 1,285, then 428
+   * - both properties together, mutant 10
+     - 1,285, then 427
      - undecided at frame 41, stopped at its limit
      - 3,000 s
+   * - ``formal-mutant-10``, epoch property, design
+     - 1,285, then 427
+     - undecided at frame 49, stopped at its limit
+     - 1,800 s
+   * - ``formal-mutant-10``, epoch property, mutant 10
+     - 1,284, then 426
+     - undecided at frame 14, stopped at its limit
+     - 1,800 s
    * - ``formal-mutant-10-miter``
      - 4,517, then 4,173
      - undecided at frame 37, stopped
@@ -69,13 +90,13 @@ those of the AIGER model before and after ``scorr``.
      - counterexample in frame 102
      - 65 s
    * - ``formal-mutant-10-bad``, ``bad_return``
-     - 1,285, then 428
-     - counterexample in frame 124
-     - 732 s
+     - 1,285, then 427
+     - counterexample in frame 108
+     - 720 s
    * - ``formal-mutant-10-bad``, ``bad_rptr``
      - 1,285, then 432
-     - counterexample in frame 172
-     - 5 s
+     - counterexample in frame 162
+     - 59 s
 
 The proof of mutant 108 ended with these lines of ``proof.log``:
 
@@ -122,7 +143,14 @@ each combined reset, which no pairing of signals expresses, and every
 register behind the slave's state then differs in some unreachable state.
 It was stopped undecided after 2,076 s. Mutant 10 is therefore taken in
 two properties on single copies, and the step that joins them is argued in
-the testbench notes.
+the testbench notes. Checked together, the two properties were undecided
+after 3,000 s on the design and on the mutant. Apart, the release
+property proved in 6 s of the engine, and the epoch property alone was
+undecided after 1,800 s on each. It can hold only because the reset lengths let every
+response from before an AHB reset be flushed, and the engine has not found
+that invariant. Its frames stop at 49 steps on the design and 14 on the mutant, while the failing copy's
+counterexample needs 108, so a deeper counterexample is not excluded
+either. Mutant 10 stays open.
 
 The equivalence checker of the flow, tried on mutant 108 at the table
 command unit, reports a difference, because its job cannot state the
