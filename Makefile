@@ -122,3 +122,4 @@ include flow/scan_check.mk
 include flow/clock_report.mk
 include flow/views.mk
 include flow/docs.mk
+include formal/formal.mk
