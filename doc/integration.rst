@@ -9,9 +9,9 @@ interface, and its units, floorplan and power grid in the Lutetium-VTU
 design plan. These notes give what the chip needs in order to place,
 feed, clock, reset and test the block.
 
-Every figure below is one of layout run r18, the layout that sign-off
-runs 7 to 9 built and signed off (SIGNOFF PASS, see ``README.rst``), and
-each names the run or report that gave it.
+Every figure below is one of layout run r19, which sign-off run 10
+built from a clean clone of ``5325498`` and signed off (SIGNOFF PASS, see
+``README.rst``), unless it names another run.
 
 Views
 -----
@@ -138,7 +138,7 @@ TopMetal1 straps.
 The tables below are generated from the final DEF of run r18 by
 ``make pin-table`` (``scripts/pin_table.py``). ``make pin-table-check``
 compares them with a table made from the current layout, and runs in
-``make ci``.
+``make ci``; the pins of r19 are the same.
 
 .. include:: pin_table.rst
 
@@ -177,8 +177,8 @@ straps of the chip), which are the feed points of the sign-off drop
 analysis (``signoff/power_sources.toml``, made by the power grid stage).
 
 The sign-off limit is a static drop of 3% of the supply on each rail,
-36 mV at 1.20 V. The block takes 1.12 mV of it, which leaves 34.9 mV
-(2.91%) on each rail for the chip's grid above the crossings.
+36 mV at 1.20 V. The block takes at most 1.39 mV of it, which leaves
+34.6 mV (2.88%) on each rail for the chip's grid above the crossings.
 
 .. list-table::
    :header-rows: 1
@@ -187,15 +187,15 @@ The sign-off limit is a static drop of 3% of the supply on each rail,
      - Worst static drop in the block
      - Where
    * - VDD
-     - 0.974 mV (0.081%)
-     - clock buffer at (2491.66, 140.35) um
+     - 1.05 mV (0.087%)
+     - cell at (821.25, 41.25) um
    * - VSS
-     - 1.12 mV (0.094%)
-     - input buffer at (722.68, 38.01) um
+     - 1.39 mV (0.116%)
+     - buffer at (3024.66, 1308.18) um
 
-These figures are from sign-off run 9 (check ``ir``, typical corner, at
-the workload power of 82.6 mW), with ideal supplies at the 616 feed points
-of each net. Runs 7 and 8 gave the same.
+These figures are from sign-off run 10 (check ``ir``, typical corner, at
+the workload power of 81.5 mW), with ideal supplies at the 616 feed points
+of each net. On r18 (sign-off runs 7 to 9) the worst was 1.12 mV.
 
 Reserved Metal5 tracks
 ----------------------
@@ -225,7 +225,7 @@ included.
 
 The clearance is the chip's minimum-width wire plus the minimum spacing,
 so a chip wire wider than 0.20 um on a reserved track breaks spacing to
-the block. The rules report of sign-off run 9 finds no block shape within
+the block. The rules report of sign-off run 10 finds no block shape within
 0.31 um of any of the 1,255 track centres.
 
 Clocks
@@ -237,7 +237,7 @@ Insertion delay
 The chip's clock tree must balance its own registers that talk to the
 block against the mean arrival at the block's registers, measured from
 the block's clock pin. The figures come from ``make clock-report`` in
-sign-off run 9 (commit ``5f806ac``, r18, extracted wires at each corner).
+sign-off run 10 (commit ``5325498``, r19, extracted wires at each corner).
 
 .. list-table::
    :header-rows: 1
@@ -252,45 +252,45 @@ sign-off run 9 (commit ``5f806ac``, r18, extracted wires at each corner).
    * - ``core_clk``
      - slow
      - 23,747
-     - 2.093
-     - 2.141
-     - 2.273
+     - 2.075
+     - 2.144
+     - 2.255
      - 0.180
    * - ``core_clk``
      - typical
      - 23,747
-     - 1.397
-     - 1.444
-     - 1.526
-     - 0.129
+     - 1.392
+     - 1.443
+     - 1.524
+     - 0.132
    * - ``core_clk``
      - fast
      - 23,747
-     - 0.994
-     - 1.041
-     - 1.103
-     - 0.109
+     - 0.991
+     - 1.038
+     - 1.105
+     - 0.113
    * - ``hclk``
      - slow
      - 354
-     - 0.653
-     - 0.730
-     - 0.767
-     - 0.114
+     - 0.654
+     - 0.726
+     - 0.764
+     - 0.110
    * - ``hclk``
      - typical
      - 354
-     - 0.426
-     - 0.473
-     - 0.506
-     - 0.080
+     - 0.427
+     - 0.470
+     - 0.499
+     - 0.073
    * - ``hclk``
      - fast
      - 354
-     - 0.286
-     - 0.319
-     - 0.348
-     - 0.062
+     - 0.287
+     - 0.318
+     - 0.342
+     - 0.056
 
 The SRAM clock pins hang on a branch of their own and lead the register
 mean on purpose, to cover the SRAMs' hold time on their address and data
@@ -303,11 +303,11 @@ only inside the block.
    * - Corner
      - SRAM lead on the register mean (ns), 12 SRAMs
    * - slow
-     - 1.039 to 1.058
+     - 1.021 to 1.038
    * - typical
-     - 0.669 to 0.687
+     - 0.656 to 0.671
    * - fast
-     - 0.451 to 0.467
+     - 0.440 to 0.455
 
 Port budgets
 ~~~~~~~~~~~~
@@ -362,9 +362,11 @@ Every input is driven by a ``sg13g2_buf_4`` and every output drives
      - asynchronous, bounded inside the block to 8.0 ns
      -
 
-Sign-off run 9 meets every budget at every corner, with a worst setup
-slack of +0.490 ns (slow, ``core_clk``) and a worst hold slack of
-+0.067 ns (fast).
+Sign-off run 10 meets every budget at every corner, with a worst setup
+slack of +0.809 ns (slow, ``core_clk``) and a worst hold slack of
++0.088 ns (fast). The worst slow-corner setup slack from the key inputs
+is +1.974 ns, to the action outputs +3.025 ns and at the AHB ports
++1.353 ns (``make slack-groups`` in the same run).
 
 Asynchronous clocks
 ~~~~~~~~~~~~~~~~~~~
@@ -429,7 +431,8 @@ Scan
 The block has 16 scan chains, each of one clock domain, stitched by
 location after the first placement. Chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]`` and shifts on the rising edge of its clock. The
-lengths are those of run r18 (``scan_chains.txt`` of the layout flow).
+lengths are those of run r19 (``scan_chains.txt`` of the layout flow),
+after the chains were ordered again by leaf clock net.
 
 .. list-table::
    :header-rows: 1
@@ -482,12 +485,12 @@ nor capture is timed, so sign-off does not say how long ``scan_en`` needs
 to reach every scan flop and clock gate, and the tester should change it
 with the clocks stopped.
 ``make scan-shift`` shifted a stream through all 16 chains of the final
-netlist in sign-off run 9.
+netlist in sign-off run 10.
 
 Power
 -----
 
-Power is measured by sign-off's ``power`` check on the r18 layout: the
+Power is measured by sign-off's ``power`` check on the r19 layout: the
 final netlist is simulated on a testbench run at 8.0 ns, with the typical
 corner's Liberty and extracted parasitics, and glitches are left out.
 
@@ -500,17 +503,18 @@ corner's Liberty and extracted parasitics, and glitches are left out.
      - Run
    * - workload
      - ``test=workload,seed=1``, the whole run (111.5 us)
-     - 82.59 mW
-     - ``signoff run signoff/vtu.toml --only power`` at ``673b7fd``, ``build/signoff/power_work``
+     - 81.49 mW
+     - sign-off run 10 (``make signoff SIGNOFF_ARGS=--record`` at ``5325498``)
    * - both pipelines idle
      - ``test=idle,seed=11``, 1,500 cycles from 70,994.1 ns
-     - 8.09 mW
-     - ``signoff run signoff/vtu_idle.toml --only power`` at ``8ebd71c``, ``build/signoff/power_idle``
+     - 7.83 mW
+     - ``signoff run signoff/vtu_idle.toml --only power`` on r19 at ``a75e5a9``
 
 The workload run writes the tables while keys arrive in about 70% of the
 cycles, and then sends a key to each pipeline in every cycle for 4,000
 cycles. Its figure is an average over the whole run and is the one that
-the drop analysis uses. Sign-off runs 7 to 9 gave the same 82.6 mW.
+the drop analysis uses. On r18, sign-off runs 7 to 9 gave 82.6 mW and the
+idle run 8.09 mW.
 
 The idle run writes the tables, enables lookups and then holds
 ``key_valid`` low on both pipelines for 1,500 cycles with the bus quiet.
@@ -534,25 +538,26 @@ shift registers beside the stages, the AHB slave), and the key inputs.
      - Workload (mW)
      - Idle (mW)
    * - clock (the clock tree and its gates)
-     - 12.35
-     - 4.84
+     - 11.57
+     - 4.58
    * - sequential
      - 28.56
-     - 2.58
+     - 2.57
    * - combinational
-     - 12.15
-     - 0.66
+     - 11.83
+     - 0.67
    * - macro (the 12 SRAMs)
      - 29.54
      - 0.005
    * - leakage (in the above)
      - 0.035
-     - 0.036
+     - 0.035
    * - total
-     - 82.59
-     - 8.09
+     - 81.49
+     - 7.83
 
-Read per instance (``power/instances.tsv`` of the two runs), the ingress
+Read per instance on r18 (``power/instances.tsv`` of the two runs at
+``673b7fd`` and ``8ebd71c``), the ingress
 and egress pipelines take 30.76 and 27.25 mW in the workload and 1.27 mW
 each when idle. Of the idle figure, 0.61 mW is in the port input buffers
 and 0.92 mW in the 362 S1 registers, whose clocks are gated but whose data
@@ -619,20 +624,16 @@ finish there and are open.
 Open items
 ----------
 
-- In r18, hold repair adds about 2,100 delay cells on the scan shift
-  paths, where chains cross leaf clock nets. The flow now orders each
-  chain again by leaf net after the clock tree (Lutetium-VTU design plan,
-  Modes), which keeps every chain's flops, clock and ports, so the chain
-  lengths above stand. No signed-off layout has that order yet.
-- DRC has run without the kit's extra rules and density in the signed-off
-  runs, and the SRAMs are the kit's black boxes in DRC and LVS.
-- Two mutation survivors in reset synchronizers are argued equivalent at
-  the ports in the testbench notes but not proved.
-- The setup margin at the slow corner is +0.490 ns in r18 (+0.789 ns in
-  r17). The flow now keeps 0.4 ns at the setup repair on the global
-  routes (Lutetium-VTU design plan, Timing repair), and no signed-off
-  layout has that margin yet. The timing figures of these notes are those
-  of r18.
+- The block carries no metal or active fill, so the kit's density rules
+  fail (Left to the chip by the DRC rules). Four parts of the kit's extra
+  rules did not finish in the recorded run on r18 and are not judged.
+- The SRAMs are the kit's black boxes in DRC and LVS.
+- Mutation survivor 10, in the bus side's combined reset synchronizer, is
+  argued equivalent at the ports in the testbench notes but not proved.
+  Survivors 13 and 108 are proved equivalent under the interface's reset
+  rules (``runs/mutant_proofs.rst``).
+- About 570 hold cells remain on scan links, where a chain passes from
+  one leaf clock net to the next.
 - Capture in scan, and the transitions of ``scan_en`` and ``scan_mode``,
   are not timed in any sign-off mode.
 - The idle power figure includes random switching on the key inputs.
