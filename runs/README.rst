@@ -270,6 +270,36 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,344,831 (sign-off)
+   * - whole DRC deck, r18
+     - 9160028
+     - density and extra rules on the GDS of sign-off run 9: density 123 markers (no fill), LU.a and LU.d clean, four extra parts stopped (``runs/drc_full_r18.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - CI rehearsal 5
+     - 9cf87b8
+     - make ci from a clean clone with an empty home folder: every target passed up to the layout sign-off checks, which were stopped after 1,718 s to leave memory to sign-off run 10 (the same checks passed on r19 at a75e5a9)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+   * - sign-off run 10
+     - 5325498
+     - make signoff SIGNOFF_ARGS=--record from a clean clone, r19: SIGNOFF PASS in 30 checks, every own check passing, 3,645 s; renewed the record
+     - +0.809 (sign-off)
+     - 0.000
+     - +5.752
+     - +0.088 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,344,831 (sign-off)
 
 Sign-off of r18
 ---------------
