@@ -66,14 +66,16 @@ Extra rules
 -----------
 
 The extra rules run in six parts, each a KLayout job on one core. Two
-finished with no marker: LU.a in 1,833 s and LU.d in 4,202 s. The other
-four (LU.c and LU.c1, LU.d1, the slit rules Slt.h3 and Slt.h4, and the
-part with the LBE, MIM and remaining rules) had run for about 97 minutes
-without an end when the run was stopped at 03:52, to leave the machine's
-memory to sign-off run 10; the main rules, which sign-off run 10 judges
-on r19, had not started in this run. Those four parts are open. On this
-die they need more than an hour each on one core, and the main sign-off
-run can't share the machine with them.
+finished with no marker: LU.a in 1,833 s and LU.d in 4,202 s. The run was
+stopped at 03:52, to leave the machine's memory to sign-off run 10, and
+three parts (LU.c and LU.c1, LU.d1, and the slit rules Slt.h3 and
+Slt.h4) ended with it after about 97 minutes without a result. The part
+with the LBE, MIM and remaining rules kept running until it was ended at
+04:46, after about 2.5 hours, also without a result. The main rules,
+which sign-off run 10 judges on r19, had not started in this run. The
+four unfinished parts are open: on this die they need more than an hour
+each on one core, and the main sign-off run can't share the machine's
+memory with them.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +97,7 @@ run can't share the machine with them.
      - stopped after about 97 minutes, not judged
    * - 0
      - LBE, MIM and the rest of the extra rules
-     - stopped after about 97 minutes, not judged
+     - ended after about 2.5 hours, not judged
    * - density
      - as above
      - 123 markers, 3,926 s
