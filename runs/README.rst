@@ -300,6 +300,46 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,344,831 (sign-off)
+   * - sign-off run 11
+     - 24b3651
+     - make signoff SIGNOFF_ARGS=--release from a clean clone, r19: SIGNOFF PASS in 31 checks under the release bars, record included, 3,748 s
+     - +0.809 (sign-off)
+     - 0.000
+     - +5.752
+     - +0.088 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,344,831 (sign-off)
+   * - CI rehearsal 6
+     - 24b3651
+     - make ci from a clean clone with an empty home folder: exit 2 after 2,938 s, the scan check's failing copy did not run on r19 (mended in f04a50d); every other target passed
+     - met (sign-off)
+     - 0.000
+     - met
+     - met (sign-off)
+     - 0
+     - 0
+     - 
+   * - CI rehearsal 7
+     - f4d8b55
+     - make ci from a clean clone with an empty home folder: exit 0 after 2,759 s
+     - met (sign-off)
+     - 0.000
+     - met
+     - met (sign-off)
+     - 0
+     - 0
+     - 
+   * - sign-off run 12, release 1.0
+     - f4d8b55
+     - make signoff SIGNOFF_ARGS=--release from a clean clone (``runs/release_1.0.rst``): SIGNOFF PASS in 31 checks under the release bars, record included, every own check passing, 3,425 s
+     - +0.809 (sign-off)
+     - 0.000
+     - +5.752
+     - +0.088 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,344,831 (sign-off)
 
 Sign-off of r18
 ---------------
