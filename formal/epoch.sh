@@ -1,16 +1,26 @@
 #!/usr/bin/env bash
-# usage: formal/epoch.sh EPOCH|RELEASE none|MUTANT OUT_DIR [SECONDS]
+# usage: formal/epoch.sh RATIO|DRAIN|FLUSH|CONSISTENT|EPOCH|RELEASE none|MUTANT OUT_DIR [SECONDS] [spoiled|-] [ENGINE]
 set -euo pipefail
 
 property=$1
 design=$2
 out=$(realpath -m "$3")
 seconds=${4:-36000}
+spoiled=${5:--}
+engine=${6:-pdr}
 root=$(cd "$(dirname "$0")/.." && pwd)
 
+# the lemma that CONSISTENT assumes at the rise of hresetn stands in for the reset lengths
 case $property in
-  EPOCH|RELEASE) ;;
+  RATIO|DRAIN|FLUSH|EPOCH|RELEASE) defines="-D$property" ;;
+  CONSISTENT) defines="-DCONSISTENT -DNO_RESET_LENGTH" ;;
   *) echo "epoch.sh: no property $property"; exit 2 ;;
+esac
+
+case $spoiled in
+  -) ;;
+  spoiled) defines="$defines -DSPOILED" ;;
+  *) echo "epoch.sh: the fifth argument can only be spoiled"; exit 2 ;;
 esac
 
 rtl_files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -32,10 +42,25 @@ python3 "$root/formal/plant.py" "$root/rtl" "$out/rtl" "$design"
       echo "expose -input w:$pipe.u_tcmd.$signal"
     done
   done
-  echo "expose w:u_ahb.phase_q w:u_ahb.rsp_valid_q w:u_ahb.rsp_q w:u_ahb.epoch_q w:u_ahb.cmd_valid_q"
-  echo "expose w:u_both_rst_ahb.stage1_q w:u_both_rst_ahb.stage2_q w:u_cmd_fifo.rptr_q w:u_rsp_fifo.wptr_q"
+  # which table a command reaches, and so how long it takes, is free as well, so that no address bit
+  # reaches the control of the command path
+  for pipe in u_ig u_eg; do
+    echo "expose -input w:$pipe.u_tcmd.decoded_finish w:$pipe.u_tcmd.decoded_wide w:$pipe.u_tcmd.decoded_commit"
+  done
+  echo "expose w:u_ahb.phase_q w:u_ahb.rsp_valid_q w:u_ahb.rsp_q w:u_ahb.epoch_q w:u_ahb.start_count_q w:ahb_srst_n"
+  echo "expose w:u_both_rst_ahb.stage1_q w:u_both_rst_ahb.stage2_q w:u_ahb.cmd_valid_q w:u_ahb.cmd_q"
+  for fifo in u_cmd_fifo u_rsp_fifo; do
+    echo "expose w:$fifo.wptr_q w:$fifo.rptr_q w:$fifo.u_wptr_sync.stage1_q w:$fifo.u_wptr_sync.stage2_q"
+    echo "expose w:$fifo.u_rptr_sync.stage1_q w:$fifo.u_rptr_sync.stage2_q w:$fifo.g_entry?0?.data_q"
+    echo "expose w:$fifo.g_entry?1?.data_q w:$fifo.g_entry?2?.data_q w:$fifo.g_entry?3?.data_q"
+  done
+  echo "expose w:hold_valid_q w:hold_q w:eg_cmd1_valid_q w:eg_cmd2_valid_q w:eg_cmd1_q w:eg_cmd2_q"
+  for pipe in u_ig u_eg; do
+    echo "expose w:$pipe.u_tcmd.pending w:$pipe.u_tcmd.token w:$pipe.u_tcmd.epoch w:$pipe.u_tcmd.rsp_valid w:$pipe.u_tcmd.rsp_epoch"
+  done
+  echo "expose w:eg_rsp1_valid_q w:eg_rsp2_valid_q w:eg_rsp1_q w:eg_rsp2_q"
   echo "opt_clean"
-  echo "read_verilog -sv -formal -D$property -I $root/formal $root/formal/vtu_env.sv $root/formal/epoch_rules.sv"
+  echo "read_verilog -sv -formal $defines -I $root/formal $root/formal/epoch_rules.sv"
   echo "hierarchy -top epoch_rules"
   echo "proc"
   echo "flatten"
@@ -68,6 +93,6 @@ yosys -q -l "$out/aiger.log" "$out/aiger.ys" > /dev/null
 # only the cone of the property is kept, the rules stay as constraints
 cd "$out"
 timeout $((seconds + 600)) yosys-abc -c "read_aiger model.aig; print_stats; scorr -c; fold; strash; scleanup; print_stats; \
-  pdr -T $seconds; print_stats; write_cex -a counterexample.aiw" > proof.log 2>&1 || true
+  $engine -T $seconds; print_stats; write_cex -a counterexample.aiw" > proof.log 2>&1 || true
 grep -E 'Invariant F|Property proved|was asserted|UNDECIDED|Reached timeout' proof.log | tail -3
 grep -q '^Property proved' proof.log

@@ -8,12 +8,18 @@ FORMAL_SECONDS := 36000
 
 formal-mutants: formal-mutant-10 formal-mutant-13 formal-mutant-108
 
-# mutant 10: the release property on the design, and the epoch property on the design and on
-# the mutant, which is undecided so far
+# mutant 10: lemmas on the design and on the mutant alone, each assuming only those proved
+# before it, then the pair compared at the ports with the epoch and release properties assumed
 formal-mutant-10:
+	formal/epoch.sh RATIO none $(FORMAL_DIR)/ratio $(FORMAL_SECONDS)
+	formal/epoch.sh DRAIN none $(FORMAL_DIR)/drain_design $(FORMAL_SECONDS)
+	formal/epoch.sh DRAIN 10 $(FORMAL_DIR)/drain_mutant_10 $(FORMAL_SECONDS)
+	formal/epoch.sh FLUSH none $(FORMAL_DIR)/flush_design $(FORMAL_SECONDS)
+	formal/epoch.sh FLUSH 10 $(FORMAL_DIR)/flush_mutant_10 $(FORMAL_SECONDS)
+	formal/epoch.sh CONSISTENT none $(FORMAL_DIR)/consistent_design $(FORMAL_SECONDS)
+	formal/epoch.sh CONSISTENT 10 $(FORMAL_DIR)/consistent_mutant_10 $(FORMAL_SECONDS)
 	formal/epoch.sh RELEASE none $(FORMAL_DIR)/release_design $(FORMAL_SECONDS)
-	formal/epoch.sh EPOCH none $(FORMAL_DIR)/epoch_design $(FORMAL_SECONDS)
-	formal/epoch.sh EPOCH 10 $(FORMAL_DIR)/epoch_mutant_10 $(FORMAL_SECONDS)
+	formal/prove.sh joined 10 $(FORMAL_DIR)/joined_mutant_10 $(FORMAL_SECONDS) bmc3
 
 # mutant 10 against the design in one model of the command path, which the engine has not decided
 formal-mutant-10-miter:
@@ -34,11 +40,22 @@ formal-mutants-bad:
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_epoch/proof.log
 	@echo "formal-mutants-bad: both failing copies give a counterexample"
 
-# failing copies of the properties of mutant 10: a table command unit that returns the
-# inverted epoch, and a command queue whose read pointer the combined reset does not clear
+# failing copies of the proofs of mutant 10, each of which must end in a counterexample: each
+# lemma spoiled (no slack in the clock ratio, the core side drained after 12 edges, the path
+# empty 16 hclk edges into the bus reset), a table command unit that returns the inverted epoch,
+# a command queue whose read pointer the combined reset does not clear, and mutant 10 with the
+# slave's epoch check inverted
 formal-mutant-10-bad:
-	! formal/epoch.sh EPOCH bad_return $(FORMAL_DIR)/bad_return $(FORMAL_SECONDS)
+	! formal/epoch.sh RATIO none $(FORMAL_DIR)/ratio_spoiled $(FORMAL_SECONDS) spoiled
+	grep -q 'was asserted' $(FORMAL_DIR)/ratio_spoiled/proof.log
+	! formal/epoch.sh DRAIN none $(FORMAL_DIR)/drain_spoiled $(FORMAL_SECONDS) spoiled
+	grep -q 'was asserted' $(FORMAL_DIR)/drain_spoiled/proof.log
+	! formal/epoch.sh FLUSH none $(FORMAL_DIR)/flush_spoiled $(FORMAL_SECONDS) spoiled
+	grep -q 'was asserted' $(FORMAL_DIR)/flush_spoiled/proof.log
+	! formal/epoch.sh CONSISTENT bad_return $(FORMAL_DIR)/bad_return $(FORMAL_SECONDS)
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_return/proof.log
 	! formal/epoch.sh RELEASE bad_rptr $(FORMAL_DIR)/bad_rptr $(FORMAL_SECONDS)
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_rptr/proof.log
-	@echo "formal-mutant-10-bad: both failing copies give a counterexample"
+	! formal/prove.sh joined bad_join $(FORMAL_DIR)/bad_join $(FORMAL_SECONDS) bmc3
+	grep -q 'was asserted' $(FORMAL_DIR)/bad_join/proof.log
+	@echo "formal-mutant-10-bad: every failing copy gives a counterexample"

@@ -36,7 +36,7 @@ vtu_copy() {
   echo "proc"
   echo "flatten"
   case $unit in
-    command_path)
+    command_path|joined)
       # cut between each table command unit and its tables: read data shared, table inputs compared
       for pipe in u_ig u_eg; do
         for signal in tpid_rdata root_rdata l2_rdata spill_rdata l3_rdata lane_rdata profile_rdata \
@@ -74,6 +74,11 @@ vtu_copy() {
       tcmd_copy gate "$out/rtl_mutant/vtu_tcmd.sv" vtu_tcmd_mutant
       rules=tcmd_rules
       ;;
+    joined)
+      vtu_copy gold "$root/rtl"
+      vtu_copy gate "$out/rtl_mutant"
+      rules=join_rules
+      ;;
     *)
       vtu_copy gold "$root/rtl"
       vtu_copy gate "$out/rtl_mutant"
@@ -83,6 +88,14 @@ vtu_copy() {
   echo "design -copy-from gold -as gold gold"
   echo "design -copy-from gate -as gate gate"
   echo "miter -equiv -flatten -make_assert -make_outputs gold gate miter"
+  if [ "$unit" = joined ]; then
+    # the signals of the properties that each copy was proved to keep alone
+    for copy in gold gate; do
+      echo "expose miter/w:$copy.u_ahb.phase_q miter/w:$copy.u_ahb.rsp_valid_q miter/w:$copy.u_ahb.rsp_q miter/w:$copy.u_ahb.epoch_q"
+    done
+    echo "expose miter/w:gold.u_both_rst_ahb.stage1_q miter/w:gold.u_both_rst_ahb.stage2_q miter/w:gold.u_ahb.cmd_valid_q"
+    echo "expose miter/w:gold.u_cmd_fifo.rptr_q miter/w:gold.u_rsp_fifo.wptr_q"
+  fi
   echo "read_verilog -sv -formal -I $root/formal $root/formal/$rules.sv"
   echo "hierarchy -top $rules"
   echo "proc"
@@ -120,6 +133,13 @@ yosys -q -l "$out/aiger.log" "$out/aiger.ys" > /dev/null
 # decides the rest; the last outputs of the model are the rules, kept as constraints
 cd "$out"
 timeout $((seconds + 600)) yosys-abc -c "read_aiger model.aig; print_stats; scorr -c; print_stats; fold; strash; \
-  $engine -T $seconds; print_stats; write_cex -a counterexample.aiw" > proof.log 2>&1 || true
+  write_aiger folded.aig; $engine -T $seconds; print_stats; write_cex -a counterexample.aiw" > proof.log 2>&1 || true
+
+# The engine leaves a model undecided when signal correspondence has already merged both copies
+# at every compared signal, so a folded model with no latch and a constant false output passes.
+read -r _ _ _ latches outputs gates rest < <(head -1 folded.aig)
+if [ "$latches $outputs $gates" = "0 1 0" ] && [ -z "$rest" ] && [ "$(sed -n 2p folded.aig)" = 0 ]; then
+  printf "\n%s\n" "Property proved by signal correspondence: the compared signals of both copies merged" >> proof.log
+fi
 grep -E 'Invariant F|Property proved|was asserted|UNDECIDED|Reached timeout' proof.log | tail -3
 grep -q '^Property proved' proof.log

@@ -34,8 +34,9 @@
     else if (core_edge)
       core_per_hclk <= core_per_hclk + 2'd1;
 
+    // a core_clk edge at an hclk edge counts for one hclk cycle only
     if (hclk_edge)
-      core_since_hclk <= core_edge;
+      core_since_hclk <= core_edge && core_since_hclk;
     else if (core_edge)
       core_since_hclk <= 1'b1;
   end
@@ -45,11 +46,13 @@
     if (!started)
       assume (!core_rst_n && !hresetn);
 
+`ifndef NO_RESET_LENGTH
     // each reset low for at least 32 cycles of its own clock
     if (started && core_rst_n && !core_rst_n_q)
       assume (core_low == 6'd32);
     if (started && hresetn && !hresetn_q)
       assume (ahb_low == 6'd32);
+`endif
 
     // resets move away from the clock edges, and never in opposite directions at once
     if (started && core_rst_n != core_rst_n_q)
