@@ -157,7 +157,7 @@ module epoch_rules (
 `ifndef SPOILED
   wire flushed = !(started && hresetn && !hresetn_q) || empty;
 `else
-  wire flushed = hresetn || ahb_low < 6'd16 || empty;
+  wire flushed = hresetn || ahb_low < 6'd8 || empty;
 `endif
 
   // queue pointers in binary, and the distance between two in queue order

@@ -42,15 +42,16 @@ formal-mutants-bad:
 
 # failing copies of the proofs of mutant 10, each of which must end in a counterexample: each
 # lemma spoiled (no slack in the clock ratio, the core side drained after 12 edges, the path
-# empty 16 hclk edges into the bus reset), a table command unit that returns the inverted epoch,
-# a command queue whose read pointer the combined reset does not clear, and mutant 10 with the
-# slave's epoch check inverted
+# empty 8 hclk edges into the bus reset), a table command unit that returns the inverted epoch,
+# a command queue whose read pointer the combined reset does not clear, and mutant 10 with
+# STATUS bit 0 inverted; the spoiled lemmas and the pair run bounded model checking, which can
+# only find a counterexample
 formal-mutant-10-bad:
 	! formal/epoch.sh RATIO none $(FORMAL_DIR)/ratio_spoiled $(FORMAL_SECONDS) spoiled
 	grep -q 'was asserted' $(FORMAL_DIR)/ratio_spoiled/proof.log
-	! formal/epoch.sh DRAIN none $(FORMAL_DIR)/drain_spoiled $(FORMAL_SECONDS) spoiled
+	! formal/epoch.sh DRAIN none $(FORMAL_DIR)/drain_spoiled $(FORMAL_SECONDS) spoiled bmc3
 	grep -q 'was asserted' $(FORMAL_DIR)/drain_spoiled/proof.log
-	! formal/epoch.sh FLUSH none $(FORMAL_DIR)/flush_spoiled $(FORMAL_SECONDS) spoiled
+	! formal/epoch.sh FLUSH none $(FORMAL_DIR)/flush_spoiled $(FORMAL_SECONDS) spoiled bmc3
 	grep -q 'was asserted' $(FORMAL_DIR)/flush_spoiled/proof.log
 	! formal/epoch.sh CONSISTENT bad_return $(FORMAL_DIR)/bad_return $(FORMAL_SECONDS)
 	grep -q 'was asserted' $(FORMAL_DIR)/bad_return/proof.log

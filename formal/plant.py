@@ -75,7 +75,8 @@ MUTANTS = {
                                                         "      rptr_q <= '0;\n    end else if (advance) begin",
                                                         "  always_ff @(posedge rclk) begin\n    if (advance) begin")),
     "bad_epoch": lambda f: write(f, "vtu_ahb", edit(read(f, "vtu_ahb"), "rsp_q[32] == epoch_q", "rsp_q[32] != epoch_q")),
-    "bad_join": lambda f: (rst_sync_stuck(f), MUTANTS["bad_epoch"](f)),
+    "bad_join": lambda f: (rst_sync_stuck(f), write(f, "vtu_ahb", edit(read(f, "vtu_ahb"),
+                           "cmd_empty && !cmd_valid_q, core_rst_ahb}", "cmd_empty && !cmd_valid_q, !core_rst_ahb}"))),
 }
 
 if __name__ == "__main__":
