@@ -614,3 +614,59 @@ corners. The hold cells are budgeted by where they sit.
      - 400
      - 266 in run r18, mostly short paths between registers on different
        leaf nets, with half as many again in hand
+
+Fill
+----
+
+The kit's density rules ask for at least 35% of Activ and of Metal1 to
+Metal5 over the die, 25% of Metal2 to Metal5 in every 800 x 800 um window,
+and 25% of TopMetal1. The placed and routed block reaches only part of
+that (Activ 33.2%, Metal1 28.4%, Metal2 17.1%, Metal3 20.3%, Metal4
+20.1%, Metal5 5.8%, TopMetal1 5.8% on run r19), so fill is added.
+
+Fill is drawn in the GDS alone, on the kit's filler datatype of each
+layer, in the top cell, after the cells and SRAMs are merged
+(``flow/fill.py``). The database holds none, so extraction and every
+timing figure leave it out. Metal fill keeps 0.45 um from every wire,
+pin and via landing of its layer, just over the rule's 0.42 um, and
+fillers keep 0.45 um between them. Each layer is filled in passes of
+falling size, each working into what the earlier passes left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fillers
+     - Keeps clear of
+   * - Activ
+     - 4.0 um squares, then 1.5 um squares, 0.6 um apart
+     - every cell outline by 1.1 um, NWell by 1.0 um
+   * - Metal1 to Metal4
+     - 3.0 um squares, then 1.0 x 4.0 um bars along the layer's
+       direction, then 1.0 um squares
+     - drawn shapes by 0.45 um, the SRAMs' outlines by 0.45 um
+   * - TopMetal1
+     - 8.0 um squares, 3.0 um apart
+     - the supply straps by 3.0 um
+   * - Metal5, TopMetal2
+     - none
+     -
+
+Activ fill may not stand over a cell, so it goes only where no cell
+stands: the margin between core and die edge, the SRAM halos and the
+ends of cut rows. That is enough, because the rows' plain fill cells
+carry no Activ but the logic cells and SRAMs bring the die to 33.2%.
+Every filler stays 2.0 um inside the die edge (3.0 um on TopMetal1), so
+the chip's own shapes outside the block keep their spacing.
+
+Metal5 gets no fill. Between two reserved tracks there are 1.68 um, and
+a filler must keep 0.42 um from the chip's 0.20 um wire on each, which
+leaves 0.64 um against the filler's minimum width of 1.0 um. Metal5
+therefore stays at the block's own 5.8% with up to 11.9% more from the
+chip's wires on the reserved tracks, under both the global minimum (M5.j)
+and the window minimum (M5Fil.h). The two rules cannot be met inside the
+block while every fourth track is reserved, and they stay open.
+TopMetal2 is left to the chip (TM2.c).
+
+The abstract closes TopMetal1 between the supply straps, since the fill
+stands there.

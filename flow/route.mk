@@ -45,9 +45,16 @@ $(LAYOUT_DIR)/vtu_final.odb: flow/finish.tcl $(ROUTE_COMMON) $(LAYOUT_TIMING) $(
 
 # The cells and SRAMs are merged from the kit's own GDS by the kit's layer map, so the
 # repository holds no copy of either.
-$(LAYOUT_DIR)/vtu_final.gds: flow/gds.py $(LAYOUT_DIR)/vtu_final.odb
+$(LAYOUT_DIR)/vtu_merged.gds: flow/gds.py $(LAYOUT_DIR)/vtu_final.odb
 	GDS_DEF=$(LAYOUT_DIR)/vtu_final.def GDS_OUT=$@ GDS_LEFS="$(LAYOUT_LEFS)" \
 		klayout -b -r flow/gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+# fill in the GDS alone, in the top cell; the database holds none
+$(LAYOUT_DIR)/vtu_final.gds: flow/fill.py $(LAYOUT_DIR)/vtu_merged.gds
+	FILL_IN=$(LAYOUT_DIR)/vtu_merged.gds FILL_OUT=$@ \
+		klayout -b -r flow/fill.py > $(LAYOUT_DIR)/logs/fill.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/logs/fill.log; exit 1; }
+	cat $(LAYOUT_DIR)/logs/fill.log
 
 include flow/checks.mk
