@@ -152,9 +152,10 @@ views-check: $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_DB) scripts/check_views.py ru
 	echo "views-check: pass"
 
 # The same checks on spoiled copies (tests/cases/views_bad/spoil.py): an abstract 1 um too
-# tall, with one pin moved a track, a reserved track blocked and Metal3 left open, and a
-# Liberty view with one input's setup and hold and one output's delay 0.1 ns late and one
-# hold arc dropped. Every section must fail, and name what was spoiled.
+# tall, with one pin moved a track, a reserved track blocked, Metal3 left open and one gap
+# between TopMetal1 straps open, and a Liberty view with one input's setup and hold and one
+# output's delay 0.1 ns late and one hold arc dropped. Every section must fail, and name
+# what was spoiled.
 views-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/vtu_$(VIEWS_BAD_CORNER).lib $(VIEWS_DB) \
 		scripts/check_views.py tests/cases/views_bad/spoil.py $(VIEWS_CHECK_DIR)/timing_$(VIEWS_BAD_CORNER).tsv
 	@bad=$(VIEWS_CHECK_DIR)/bad; mkdir -p $$bad; \
@@ -173,7 +174,7 @@ views-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/vtu_$(VIEWS_BAD_CORNER).lib $(VIEWS_D
 		if grep -q "^FAIL $$name: could not be evaluated" $$log; then \
 			echo "views-check-bad: $$name could not be evaluated"; exit 1; fi; \
 	done; \
-	for item in "hsel shapes differ" "y 1000.86" "hsel hclk setup" "hsel hclk hold" "hresp hclk output_max" "hwrite hclk hold"; do \
+	for item in "hsel shapes differ" "y 1000.86" "TopMetal1 covers" "hsel hclk setup" "hsel hclk hold" "hresp hclk output_max" "hwrite hclk hold"; do \
 		grep '^FAIL ' $$bad/lef.log $$bad/liberty.log | grep -qF "$$item" \
 			|| { echo "views-check-bad: no failed section names $$item"; exit 1; }; \
 	done; \

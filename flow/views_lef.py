@@ -2,12 +2,13 @@
 """usage: views_lef.py RAW_LEF TRACKS OUT_LEF COMMIT
 
 Takes the abstract with every used layer closed over the die, keeps Metal1 to Metal5
-closed, opens each reserved track on its layer, and drops the top metals, where only
-the supply straps stand (as VDD and VSS pins).
+closed, opens each reserved track on its layer, and closes TopMetal1 between its supply
+straps (the VDD and VSS pins), where the block's fill stands.
 """
 import sys
 
 CLOSED_LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
+STRAP_LAYER = 'TopMetal1'
 
 
 def number(value):
@@ -49,6 +50,43 @@ def open_bands(rect, bands):
     return pieces
 
 
+def strap_gaps(lines, start):
+    """The die between the straps of STRAP_LAYER, which must each run from edge to edge."""
+    width = height = None
+    straps = []
+    layer = None
+    in_supply = False
+    for line in lines[:start]:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == 'SIZE':
+            width, height = float(words[1]), float(words[3])
+        elif words[0] == 'PIN':
+            in_supply = words[1] in ('VDD', 'VSS')
+            layer = None
+        elif words[0] == 'LAYER':
+            layer = words[1]
+        elif words[0] == 'RECT' and in_supply and layer == STRAP_LAYER:
+            straps.append(tuple(float(word) for word in words[1:5]))
+    if width is None or not straps:
+        raise ValueError(f'views_lef: the abstract has no SIZE or no {STRAP_LAYER} straps')
+    # the strap ends that the abstract lists beside the whole straps are inside them
+    whole = sorted((x_min, x_max) for x_min, y_min, x_max, y_max in straps if y_min <= 0 and y_max >= height)
+    for x_min, y_min, x_max, y_max in straps:
+        if not any(low <= x_min and x_max <= high for low, high in whole):
+            raise ValueError(f'views_lef: {STRAP_LAYER} strap at x {x_min} does not run across the die')
+    gaps = []
+    left = 0.0
+    for low, high in whole:
+        if low > left:
+            gaps.append((left, 0.0, low, height))
+        left = max(left, high)
+    if left < width:
+        gaps.append((left, 0.0, width, height))
+    return gaps
+
+
 def main(raw_path, tracks_path, out_path, commit):
     layer, clearance, centres = read_tracks(tracks_path)
     bands = [(round(centre - clearance, 3), round(centre + clearance, 3)) for centre in centres]
@@ -81,6 +119,8 @@ def main(raw_path, tracks_path, out_path, commit):
             rects = [piece for rect in rects for piece in open_bands(rect, bands)]
         written.append(f'    LAYER {name} ;')
         written.extend(f'     RECT  {" ".join(number(value) for value in rect)} ;' for rect in rects)
+    written.append(f'    LAYER {STRAP_LAYER} ;')
+    written.extend(f'     RECT  {" ".join(number(value) for value in rect)} ;' for rect in strap_gaps(lines, start))
 
     header = [
         f'# Made by make views from commit {commit}.',

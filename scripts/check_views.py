@@ -8,6 +8,7 @@ import re
 import sys
 
 CLOSED_LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
+STRAP_LAYER = 'TopMetal1'
 failures = 0
 
 
@@ -377,14 +378,28 @@ def check_lef(lef_path, def_path, rules_path):
                                   f'{expected / die_area:.2%} outside the reserved tracks')
             elif abs(covered - die_area) > 1e-3 * die_area:
                 faults.append(f'{layer} covers {covered / die_area:.1%} of the die')
-        others = sorted(set(lef['obstructions']) - set(CLOSED_LAYERS))
+        # the top metal is closed between its supply straps, over the block's fill
+        straps = [rect for name in ('VDD', 'VSS') for on, rect in lef['pins'].get(name, {'shapes': ()})['shapes']
+                  if on == STRAP_LAYER and rect[1] <= y_min and rect[3] >= y_max]
+        closed = lef['obstructions'].get(STRAP_LAYER, [])
+        if not straps:
+            faults.append(f'no {STRAP_LAYER} straps across the die')
+        expected = die_area - sum((rect[2] - rect[0]) * (y_max - y_min) for rect in straps)
+        if abs(area(closed) - expected) > 1e-3 * die_area:
+            faults.append(f'{STRAP_LAYER} covers {area(closed) / die_area:.2%} of the die, '
+                          f'{expected / die_area:.2%} between its straps')
+        over = [rect for rect in closed for strap in straps if rect[0] < strap[2] and rect[2] > strap[0]]
+        if over:
+            faults.append(f'{STRAP_LAYER} obstruction over a strap: {over[0]}')
+        others = sorted(set(lef['obstructions']) - set(CLOSED_LAYERS) - {STRAP_LAYER})
         if others:
             faults.append(f'obstructions on {" ".join(others)}')
         top = sorted(name for name, pin in lef['pins'].items() for layer, _ in pin['shapes'] if layer == 'TopMetal2')
         if top:
             faults.append(f'pins on TopMetal2: {" ".join(top[:5])}')
         result('obstructions', not faults,
-               'Metal1 to Metal5 closed over the die but the reserved tracks, nothing on TopMetal2'
+               'Metal1 to Metal5 closed over the die but the reserved tracks, '
+               f'{STRAP_LAYER} closed between its {len(straps)} straps, nothing on TopMetal2'
                if not faults else listed(faults))
 
     for name, body in (('size', size), ('pins', pins), ('reserved_tracks', reserved_tracks),

@@ -84,7 +84,8 @@ def spoil_lef(lines):
             lines[index] = f'{found.group(1)}{x1:g} {y1 + 0.42:.3f} {x2:g} {y2 + 0.42:.3f}{found.group(6)}'
             print('spoiled pin hsel')
             break
-    # a 10 um Metal5 obstruction on the reserved track at y 1000.86 um, and Metal3 left open
+    # a 10 um Metal5 obstruction on the reserved track at y 1000.86 um, Metal3 left open and a
+    # gap between TopMetal1 straps left open
     obs = lines.index('  OBS')
     metal5 = lines.index('    LAYER Metal5 ;', obs)
     lines.insert(metal5 + 1, '     RECT  1600 1000.78 1610 1000.94 ;')
@@ -93,6 +94,10 @@ def spoil_lef(lines):
     metal4 = lines.index('    LAYER Metal4 ;', obs)
     del lines[metal3:metal4]
     print('spoiled Metal3 obstruction')
+    # the first gap between two TopMetal1 straps left open
+    top = lines.index('    LAYER TopMetal1 ;', obs)
+    del lines[top + 1]
+    print('spoiled TopMetal1 obstruction')
     return lines
 
 
