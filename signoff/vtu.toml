@@ -1,8 +1,9 @@
 include = ["signoff/vtu.limits.toml", "signoff/power_sources.toml", "signoff/vtu_common.toml"]
 
 # The extra rules of the kit's deck are left out of the main run, as a release run of over
-# 10,000 cells leaves them out. The block carries no metal or active fill, so density is
-# left out too. signoff/vtu_drc_full.toml runs both on the same layout.
+# 10,000 cells leaves them out. Density is left out too, because Metal5 cannot meet it
+# inside the block while every fourth track is reserved (signoff/pending).
+# signoff/vtu_drc_full.toml runs both on the same layout.
 [decks]
 extra_rules = false
 
