@@ -565,73 +565,76 @@ pins follow the random data that the testbench drives on the key inputs.
 Where the chip holds the key buses still while ``key_valid`` is low, most
 of these 1.5 mW should go. That estimate was not measured.
 
-Left to the chip by the DRC rules
----------------------------------
+Fill and density
+----------------
 
-The block's GDS carries no metal or active fill. Its rows are filled with
-the kit's plain fill cells, and TopMetal2 is left to the chip. The kit's
-density rules, run on the r18 GDS (``runs/drc_full_r18.rst``), find every
-density below its minimum, and none above a maximum.
+The block's GDS carries its own fill on Activ, Metal1 to Metal4 and
+TopMetal1, drawn on the kit's filler datatypes in the top cell (design
+plan, Fill). The database, the DEF and the extracted parasitics hold
+none of it, so the timing views leave its coupling out. Every filler
+stays 2.0 um inside the die edge. TopMetal1 fill needs 3.0 um to any
+TopMetal1, so the chip keeps its own TopMetal1 at least 1.0 um outside
+the block's edge. The abstract closes TopMetal1 between the supply
+straps for the same reason.
 
-.. list-table::
+.. list-table:: Global density of layout r19 with its fill (the fill stage's log)
    :header-rows: 1
 
    * - Layer
      - Rule and minimum
-     - Block, global
-     - Block, worst 800 x 800 um window
+     - Drawn
+     - With fill
    * - Activ
-     - AFil.g, 35% global
-     - 33.3%
-     - within AFil.g2 (25%)
+     - AFil.g, 35%
+     - 33.2%
+     - 36.0%
    * - Metal1
-     - M1.j, 35% global
-     - 28.5%
-     - within M1Fil.h (25%)
+     - M1.j, 35%
+     - 28.4%
+     - 48.1%
    * - Metal2
-     - M2.j 35%, M2Fil.h 25%
-     - 16.9%
-     - 8.9%
+     - M2.j, 35%
+     - 17.1%
+     - 42.2%
    * - Metal3
-     - M3.j 35%, M3Fil.h 25%
-     - 20.2%
-     - 13.0%
+     - M3.j, 35%
+     - 20.3%
+     - 39.7%
    * - Metal4
-     - M4.j 35%, M4Fil.h 25%
-     - 20.2%
-     - 7.6%
+     - M4.j, 35%
+     - 20.1%
+     - 45.3%
    * - Metal5
-     - M5.j 35%, M5Fil.h 25%
+     - M5.j, 35%
      - 5.8%
-     - 2.4%
+     - 5.8%, not filled
    * - TopMetal1
-     - TM1.c, 25% global
+     - TM1.c, 25%
      - 5.8%
-     -
+     - 36.6%
    * - TopMetal2
-     - TM2.c, 25% global
+     - TM2.c, 25%
      - none
-     -
+     - none, the chip's layer
 
-The chip's fill must therefore cover the block on Activ, Metal1 to
-Metal5 and TopMetal1, and keep clear of every reserved Metal5 track and
-of the TopMetal1 straps. The global densities of the final layout r19 differ
-from these by at most 0.3 points. Of the kit's extra rules, the latch-up rules LU.a and LU.d give no
-marker on the r18 GDS. The other parts (LU.c, LU.c1, LU.d1, the slit
-rules Slt.h3 and Slt.h4, and the LBE, MIM and remaining rules) did not
-finish there and are open.
+Metal5 cannot be filled inside the block. Between two reserved tracks
+only 0.64 um is left once the chip's 0.20 um wire on each and the 0.42 um
+filler spacing are kept, and a filler must be 1.0 um wide. The block's
+own Metal5 is 5.8%, and the chip's wires on the reserved tracks can add
+at most 11.9%, so both the global rule (M5.j) and the 800 x 800 um window
+rule (M5Fil.h) fail over the block whatever the chip does. The chip
+needs the foundry's waiver for Metal5 density over the block, or a
+reservation with room for fill between the tracks. TopMetal2 density
+(TM2.c) is met by the chip over the whole die.
 
 Open items
 ----------
 
-- The block carries no metal or active fill, so the kit's density rules
-  fail (Left to the chip by the DRC rules). Four parts of the kit's extra
-  rules did not finish in the recorded run on r18 and are not judged.
+- Metal5 density fails over the block, since the reserved tracks leave
+  no room for fill (Fill and density).
 - The SRAMs are the kit's black boxes in DRC and LVS.
-- Mutation survivor 10, in the bus side's combined reset synchronizer, is
-  argued equivalent at the ports in the testbench notes but not proved.
-  Survivors 13 and 108 are proved equivalent under the interface's reset
-  rules (``runs/mutant_proofs.rst``).
+- The kit's extra DRC rules have not all been run to the end on the
+  filled layout (``runs/r19_fill.rst``).
 - About 570 hold cells remain on scan links, where a chain passes from
   one leaf clock net to the next.
 - Capture in scan, and the transitions of ``scan_en`` and ``scan_mode``,
