@@ -94,17 +94,18 @@ def free_space_fill(space, direction, spacing):
     # channels run along the routing direction, so they are cut across it first
     along, other = ('y', 'x') if direction == 'vertical' else ('x', 'y')
     pieces = opened(opened(space) - cuts(box, along, spacing))
+    # with two arguments the filters select exactly one size, so the range takes three
     if along == 'y':
-        wide = pieces.with_bbox_width(um(MAX_WIDTH) + 1, None)
+        wide = pieces.with_bbox_width(um(MAX_WIDTH) + 1, None, False)
     else:
-        wide = pieces.with_bbox_height(um(MAX_WIDTH) + 1, None)
+        wide = pieces.with_bbox_height(um(MAX_WIDTH) + 1, None, False)
     pieces = (pieces - wide) + opened(wide - cuts(box, other, spacing))
     pieces.merge()
 
     # pieces that an opening leaves too narrow or too close are dropped
     faults = pieces.width_check(um(MIN_WIDTH)).polygons(1) + pieces.space_check(um(spacing)).polygons(1)
     pieces = pieces.not_interacting(faults)
-    return pieces - pieces.with_bbox_max(um(MAX_WIDTH) + 1, None)
+    return pieces - pieces.with_bbox_max(um(MAX_WIDTH) + 1, None, False)
 
 
 def fill_layer(name, path):
