@@ -577,7 +577,7 @@ TopMetal1, so the chip keeps its own TopMetal1 at least 1.0 um outside
 the block's edge. The abstract closes TopMetal1 between the supply
 straps for the same reason.
 
-.. list-table:: Global density of layout r19 with its fill (the fill stage's log)
+.. list-table:: Global density of layout r19 with its fill (the fill stage's log, ``cf918a2``)
    :header-rows: 1
 
    * - Layer
@@ -591,19 +591,19 @@ straps for the same reason.
    * - Metal1
      - M1.j, 35%
      - 28.4%
-     - 48.1%
+     - 48.0%
    * - Metal2
      - M2.j, 35%
      - 17.1%
-     - 42.2%
+     - 42.1%
    * - Metal3
      - M3.j, 35%
      - 20.3%
-     - 39.7%
+     - 39.6%
    * - Metal4
      - M4.j, 35%
      - 20.1%
-     - 45.3%
+     - 45.1%
    * - Metal5
      - M5.j, 35%
      - 5.8%

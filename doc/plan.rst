@@ -629,8 +629,13 @@ layer, in the top cell, after the cells and SRAMs are merged
 (``flow/fill.py``). The database holds none, so extraction and every
 timing figure leave it out. Metal fill keeps 0.45 um from every wire,
 pin and via landing of its layer, just over the rule's 0.42 um, and
-fillers keep 0.45 um between them. Each layer is filled in passes of
-falling size, each working into what the earlier passes left:
+fillers keep 0.45 um between them. Squares are placed first. On Metal1
+to Metal4 the rest of the free space, mostly narrow channels between
+wires, is then filled as it lies: it is cut across the routing direction
+every 5.45 um (and along it where still wider than 5.0 um), and any piece
+under the filler's 1.0 um width or 0.45 um spacing is dropped. Squares
+alone left one densely routed window under 25% on Metal2 to Metal4
+(``runs/r19_fill.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -642,8 +647,7 @@ falling size, each working into what the earlier passes left:
      - 4.0 um squares, then 1.5 um squares, 0.6 um apart
      - every cell outline by 1.1 um, NWell by 1.0 um
    * - Metal1 to Metal4
-     - 3.0 um squares, then 1.0 x 4.0 um bars along the layer's
-       direction, then 1.0 um squares
+     - 3.0 um squares, then pieces of the free space of 1.0 to 5.0 um
      - drawn shapes by 0.45 um, the SRAMs' outlines by 0.45 um
    * - TopMetal1
      - 8.0 um squares, 3.0 um apart
@@ -653,9 +657,9 @@ falling size, each working into what the earlier passes left:
      -
 
 Activ fill may not stand over a cell, so it goes only where no cell
-stands: the margin between core and die edge, the SRAM halos and the
-ends of cut rows. That is enough, because the rows' plain fill cells
-carry no Activ but the logic cells and SRAMs bring the die to 33.2%.
+stands: the margin between core and die edge and the SRAM halos. That
+adds 2.8 points to the 33.2% that the cells and SRAMs bring, because the
+rows are full of cells and their plain fill cells carry no Activ.
 Every filler stays 2.0 um inside the die edge (3.0 um on TopMetal1), so
 the chip's own shapes outside the block keep their spacing.
 
