@@ -434,3 +434,13 @@ Whole sign-off runs of r17 and r18:
      - 0
      - 0
      - 2,344,831 (sign-off)
+   * - drc of the mended fill
+     - cf918a2
+     - sign-off drc with density on, r19 with the mended fill: main rules (front end, back end, wells) clean; density not ended when recorded (``runs/r19_fill.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -168,8 +168,12 @@ In the densest window, from (2000, 400) to (2800, 1200), Metal2 to Metal4
 reach 29.2%, 25.5% and 25.8% (KLayout on the GDS).
 
 Sign-off's drc of the mended fill (main rules and density, ``--only drc``
-with density on, started at 12:46) had not ended when this record was
-written, so the mended fill is not yet judged by sign-off.
+with density on, in a checkout of ``c3ffa0e`` with the GDS of
+``cf918a2``, started at 12:46) found no marker in the main rules: front
+end, back end (MFil.a2 included, 1,413 s) and wells. Its density part
+had not ended when this record was written, so density of the mended
+fill is judged only by the KLayout figures above, not by sign-off. The
+extra rules were not run on it, and no whole sign-off run of it was made.
 
 What is not covered
 -------------------
