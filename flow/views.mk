@@ -22,7 +22,8 @@ VIEWS_LIBS_fast_1p32V_m40C = $(VIEWS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast
 
 # A view names the last commit that changed what it is made from, so that a commit that only
 # adds views or documents gives the same files. The file below changes only with that commit.
-VIEWS_INPUTS := rtl constraints flow rules tools signoff/vtu_common.toml
+# The tool notes (tools/README.rst) are documents, not inputs.
+VIEWS_INPUTS := rtl constraints flow rules tools ':(exclude)tools/README.rst' signoff/vtu_common.toml
 VIEWS_COMMIT  = $(shell git log -1 --abbrev=12 --format=%h -- $(VIEWS_INPUTS))
 VIEWS_STAMP  := $(VIEWS_DIR)/commit.txt
 
