@@ -340,6 +340,56 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,344,831 (sign-off)
+   * - whole DRC deck, r19
+     - c3ffa0e
+     - density and extra rules on the GDS of r19 without fill: density 123 markers as on r18, LU.a, LU.d, LU.d1, the metal extra rules, the wells and the front-end main rules clean; stopped at 09:32 for the fill (``runs/r19_fill.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r19 with squares of fill
+     - c3ffa0e, with a first version of the fill stage
+     - drc with density and lvs on r19 with square fill: lvs passes, main rules clean, density fails only on Metal5, TopMetal2 and one window of Metal2 to Metal4 (``runs/r19_fill.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - whole DRC deck, r19 with fill
+     - e5bee11
+     - density and extra rules on the final GDS: the second fill: density fails only on M5.j, M5Fil.h and TM2.c (pending); LU.a, LU.d, metal extra rules and wells clean; main rules find 17,859 fillers over 5.0 um (MFil.a2); five parts ended for memory (``runs/r19_fill.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - sign-off run 13
+     - b18c422
+     - make signoff SIGNOFF_ARGS=--record from a clean clone, r19 with the second fill: every own check passes, SIGNOFF FAIL in drc only (MFil.a2 on 17,859 fillers, mended in cf918a2), lvs passes, 4,779 s; record not renewed
+     - +0.809 (sign-off)
+     - 0.000
+     - +5.752
+     - +0.088 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,344,831 (sign-off)
+   * - drc of the mended fill
+     - cf918a2
+     - sign-off drc with density on, r19 with the mended fill: main rules (front end, back end, wells) clean; density not ended when recorded (``runs/r19_fill.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Sign-off of r18
 ---------------
@@ -394,53 +444,3 @@ Whole sign-off runs of r17 and r18:
      - four-state check, bench, floorplan and scan check, rules report, SRAM fan-in reset check, equivalence proof (74 s), scan shift (16 chains), clock report at three corners and the feed point comparison all pass
    * - strict antenna check, r18 (``4c0a24c`` on sign-off run 8's GDS)
      - pass, 0 violations, 5,293 s on one core (``runs/r18_strict_antenna_setup.rst``)
-   * - whole DRC deck, r19
-     - c3ffa0e
-     - density and extra rules on the GDS of r19 without fill: density 123 markers as on r18, LU.a, LU.d, LU.d1, the metal extra rules, the wells and the front-end main rules clean; stopped at 09:32 for the fill (``runs/r19_fill.rst``)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-   * - r19 with squares of fill
-     - c3ffa0e, with a first version of the fill stage
-     - drc with density and lvs on r19 with square fill: lvs passes, main rules clean, density fails only on Metal5, TopMetal2 and one window of Metal2 to Metal4 (``runs/r19_fill.rst``)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-   * - whole DRC deck, r19 with fill
-     - e5bee11
-     - density and extra rules on the final GDS: the second fill: density fails only on M5.j, M5Fil.h and TM2.c (pending); LU.a, LU.d, metal extra rules and wells clean; main rules find 17,859 fillers over 5.0 um (MFil.a2); five parts ended for memory (``runs/r19_fill.rst``)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-   * - sign-off run 13
-     - b18c422
-     - make signoff SIGNOFF_ARGS=--record from a clean clone, r19 with the second fill: every own check passes, SIGNOFF FAIL in drc only (MFil.a2 on 17,859 fillers, mended in cf918a2), lvs passes, 4,779 s; record not renewed
-     - +0.809 (sign-off)
-     - 0.000
-     - +5.752
-     - +0.088 ns (sign-off, fast)
-     - 0
-     - 0
-     - 2,344,831 (sign-off)
-   * - drc of the mended fill
-     - cf918a2
-     - sign-off drc with density on, r19 with the mended fill: main rules (front end, back end, wells) clean; density not ended when recorded (``runs/r19_fill.rst``)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
