@@ -138,8 +138,8 @@ after 4,779 s:
            fail rule/M4Fil.a2: 6287 of '5.18. M4Fil.a2 : Max. Metal4:filler width is 5.0 um' ...
    SIGNOFF FAIL vtu (not signed off): 29 passed; failed: drc; not applicable: frozen, levels, faults, record
 
-Every other figure equals sign-off run 10's: setup +0.809, +1.891 and
-+2.283 ns and hold +0.293, +0.183 and +0.088 ns in mode func at slow,
+Every other figure equals sign-off run 10's: worst setup or recovery
+slack +0.809, +1.891 and +2.283 ns and hold +0.293, +0.183 and +0.088 ns in mode func at slow,
 typical and fast, 101,969 placed cells, 2,344,831 um2 of cells, 81.49 mW,
 IR drop 1.388 mV, and lvs passed with the fill in place (2,833 s).
 
@@ -171,9 +171,108 @@ Sign-off's drc of the mended fill (main rules and density, ``--only drc``
 with density on, in a checkout of ``c3ffa0e`` with the GDS of
 ``cf918a2``, started at 12:46) found no marker in the main rules: front
 end, back end (MFil.a2 included, 1,413 s) and wells. Its density part
-had not ended when this record was written, so density of the mended
-fill is judged only by the KLayout figures above, not by sign-off. The
-extra rules were not run on it, and no whole sign-off run of it was made.
+was ended with the working session, before it had a result.
+
+Density of the mended fill
+--------------------------
+
+``signoff/vtu_drc_full.toml --only drc`` in the working tree of
+``c92788c`` (the GDS of the mended fill; the fill stage of sign-off run
+14 drew the same shapes, its log above with the same counts), started
+at 14:27 beside sign-off run 14. Its density part ran to the end in
+2,738 s, and gave markers only for the three rules that stand in
+``signoff/pending``:
+
+.. code-block:: text
+
+   Activ      Density % = 35.99%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 22.80%  [Min = 15.00%]
+   Metal1     Density % = 48.05%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 42.07%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 39.61%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 45.08%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % =  5.78%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 36.64%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+   LBE        Density % =  0.00%  [Max = 20.00%]
+   markers (the lyrdb): M5.j 1, M5Fil.h 40, TM2.c 1; none for the other 34 rules
+
+Every window rule of Metal1 to Metal4 (MxFil.h, MxFil.k) is met, the
+window from (2000, 400) to (2800, 1200) included. LU.a gave no marker
+(1,740 s). The other extra-rule parts and one main-rule part were ended
+when the machine ran short of memory beside sign-off run 14, so the run's
+verdict is an error (exit 1 after 4,392 s); the extra rules were run
+again alone (below).
+
+Sign-off run 14
+---------------
+
+Sign-off run 14 is ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone of ``c92788c``, started at 14:27. It built the layout from the
+RTL again (final DEF ``74ed5f00...``), drew the fill with the counts of
+the mended fill's log above, passed every check of the project's own
+(views and their checks, scan shift, equivalence, clock report, rules
+report) and exited 0 after 4,204 s:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2070 s
+   PASS  ir           2 of 2 items passed, 2280 s
+   PASS  lvs          10 of 10 items passed, 2647 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   PASS  drc          3 of 3 items passed, 2771 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vtu: 30 passed; not applicable: frozen, levels, faults, record
+
+The record it wrote is byte for byte the committed one of sign-off run
+10, so ``runs/signoff.csv`` did not change. Its slack items in mode func
+(ns; shift mode has the same hold figures and setup +6.540, +7.139 and
++7.467):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - slow
+     - typical
+     - fast
+   * - setup
+     - +0.809
+     - +2.628
+     - +3.337
+   * - recovery
+     - +1.225
+     - +1.891
+     - +2.283
+   * - output setup
+     - +1.947
+     - +3.054
+     - +3.687
+   * - hold
+     - +0.293
+     - +0.183
+     - +0.088
+   * - removal
+     - +0.407
+     - +0.230
+     - +0.130
+   * - output hold
+     - +0.471
+     - +0.258
+     - +0.143
+
+At slow the worst setup path is the egress table command read-back
+(``u_eg.u_tcmd.address[6]`` to ``rsp_rdata[11]``); at typical and fast
+the worst late check is recovery at the core reset synchronizer
+(``hresetn`` to ``u_both_rst_core.stage2_q``). Earlier records give
++1.891 and +2.283 ns as setup; they are these recovery figures. Cells
+101,969 placed, 2,344,831 um2 of cells, 81.49 mW on the workload, worst
+static drop 1.388 mV. Slack by path group (the run's slack-group report):
+core_clk +0.809, hclk +5.752, crossings +1.225, key inputs +1.974, action
+outputs +3.025, AHB ports +1.353 ns.
 
 What is not covered
 -------------------

@@ -86,7 +86,7 @@ and from the global-route stage's log.
    * - worst setup slack on the global routes, flow estimate (ns)
      - +0.189
      - +0.543
-   * - setup slack, func, slow / typical / fast (ns)
+   * - worst setup or recovery slack, func, slow / typical / fast (ns)
      - +0.490 / +1.887 / +2.278
      - +0.809 / +1.891 / +2.283
    * - setup slack, shift, slow / typical / fast (ns)

@@ -60,8 +60,8 @@ rules and left out the extra rules; density was not checked
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS vtu: 31 passed; not applicable: frozen, levels, faults
 
-Its figures equal those of sign-off run 10: setup slack in mode func
-+0.809, +1.891 and +2.283 ns at slow, typical and fast, hold +0.293,
+Its figures equal those of sign-off run 10: worst setup or recovery
+slack in mode func +0.809, +1.891 and +2.283 ns at slow, typical and fast, hold +0.293,
 +0.183 and +0.088 ns in both modes, 101,969 placed cells, 2,344,831 um2
 of cells, 81.49 mW on the workload and 1.39 mV of worst drop. The own
 checks gave scan shift through all 16 chains, EQUIVALENT for the routed
