@@ -382,7 +382,7 @@ ideal and wires are estimated from the placement.
      - 2,344,831 (sign-off)
    * - drc of the mended fill
      - cf918a2
-     - sign-off drc with density on, r19 with the mended fill: main rules (front end, back end, wells) clean; density not ended when recorded (``runs/r19_fill.rst``)
+     - sign-off drc with density on, r19 with the mended fill: main rules (front end, back end, wells) clean; density ended with the working session, no result (``runs/r19_fill.rst``)
      - 
      - 
      - 
@@ -390,6 +390,26 @@ ideal and wires are estimated from the placement.
      - 
      - 
      - 
+   * - whole DRC deck, mended fill
+     - c92788c
+     - density and extra rules beside sign-off run 14: density fails only on M5.j, M5Fil.h and TM2.c (pending), 2,738 s; LU.a clean; other parts ended for memory (``runs/r19_fill.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - sign-off run 14
+     - c92788c
+     - make signoff SIGNOFF_ARGS=--record from a clean clone, r19 with the mended fill: SIGNOFF PASS in 30 checks, every own check passing, 4,204 s; record written, equal to run 10's
+     - +0.809 (sign-off)
+     - 0.000
+     - +5.752
+     - +0.088 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,344,831 (sign-off)
 
 Sign-off of r18
 ---------------
