@@ -410,6 +410,16 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,344,831 (sign-off)
+   * - CI rehearsal 9
+     - d7b2deb
+     - make ci from a clean clone with an empty home folder, beside the whole deck's run on the mended fill: exit 0 after 3,069 s
+     - met (sign-off)
+     - 0.000
+     - met
+     - met (sign-off)
+     - 0
+     - 0
+     - 
 
 Sign-off of r18
 ---------------
