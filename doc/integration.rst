@@ -627,16 +627,22 @@ needs the foundry's waiver for Metal5 density over the block, or a
 reservation with room for fill between the tracks. TopMetal2 density
 (TM2.c) is met by the chip over the whole die.
 
+Sign-off's density deck on this GDS (the whole deck's runs on
+``c92788c``, ``runs/r19_fill.rst``) met every density rule of Activ,
+GatPoly, Metal1 to Metal4, TopMetal1 and the slits, in every 800 x 800
+um window as well as over the block, and gave markers only for M5.j,
+M5Fil.h and TM2.c.
+
 Open items
 ----------
 
 - Metal5 density fails over the block, since the reserved tracks leave
   no room for fill (Fill and density).
 - The SRAMs are the kit's black boxes in DRC and LVS.
-- The kit's extra DRC rules have not all been run to the end on the
-  filled layout (``runs/r19_fill.rst``).
 - About 570 hold cells remain on scan links, where a chain passes from
   one leaf clock net to the next.
 - Capture in scan, and the transitions of ``scan_en`` and ``scan_mode``,
   are not timed in any sign-off mode.
 - The idle power figure includes random switching on the key inputs.
+- The fill is drawn in the GDS only: the timing views and the SPEF leave
+  out its coupling.

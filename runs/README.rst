@@ -420,6 +420,16 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 
+   * - whole DRC deck, mended fill, alone
+     - c92788c
+     - density, extra rules and main rules on the GDS of sign-off run 14, every part to the end: only M5.j, M5Fil.h and TM2.c (pending) fail; LBE/MIM part 0 (9,388 s), LU.c and LU.c1 0 (6,962 s), every other part 0; 10,086 s (``runs/r19_fill.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Sign-off of r18
 ---------------

@@ -76,6 +76,9 @@ which sign-off run 10 judges on r19, had not started in this run. The
 four unfinished parts are open: on this die they need more than an hour
 each on one core, and the main sign-off run can't share the machine's
 memory with them.
+On the filled layout r19 every part of the deck, these four included,
+ran to the end (``runs/r19_fill.rst``, the whole deck on the mended
+fill).
 
 .. list-table::
    :header-rows: 1

@@ -204,6 +204,73 @@ when the machine ran short of memory beside sign-off run 14, so the run's
 verdict is an error (exit 1 after 4,392 s); the extra rules were run
 again alone (below).
 
+The whole deck on the mended fill
+---------------------------------
+
+The same configuration in the clean clone of sign-off run 14
+(``c92788c``, its GDS), started at 15:45 after that run, shared the
+machine only with CI rehearsal 9. Each part is one KLayout job on one
+core; the times are KLayout's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+     - Time
+   * - density
+     - M5.j 1, M5Fil.h 40, TM2.c 1, nothing else (the figures above again)
+     - 2,516 s
+   * - LU.a
+     - 0 markers
+     - 1,386 s
+   * - LU.d
+     - 0 markers
+     - 3,211 s
+   * - LU.d1
+     - 0 markers
+     - 2,850 s
+   * - LU.c, LU.c1
+     - 0 markers
+     - 6,962 s
+   * - metal extra rules: Metal1 to Metal5 and filler widths, spacings
+       and slits (M1.c to M5Fil.d, Slt.*, TM1Fil.*, TM2Fil.*, V1.b1 to
+       V4.c1)
+     - 0 markers
+     - 1,544 s
+   * - main rules: front end
+     - 0 markers
+     - 1,039 s
+   * - main rules: Metal1 to TopMetal2, the filler rules included
+     - 0 markers
+     - 1,225 s
+   * - main rules: wells
+     - 0 markers
+     - 784 s
+   * - LBE, MIM, seal ring, pads, bipolar devices, resistors and the
+       remaining extra rules (179 rules)
+     - 0 markers
+     - 9,388 s
+
+The run ended by itself with exit 0 after 10,086 s, every part finished,
+and its verdict lists only the three rules that stand in
+``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 6 items passed, 10086 s
+           fail rule/M5.j: 1 of '5.17. M5.j: Min. global Metal5 density [%]: 35.00.' ... [open: ...]
+           fail rule/M5Fil.h: 40 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio ...: 25.00' ... [open: ...]
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: ...]
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   SIGNOFF PARTIAL vtu_drc_full (not signed off): 0 passed; open: drc; not run: ...
+
+So every rule of the kit's deck, main, extra and density, was judged on
+the filled layout, and only Metal5 and TopMetal2 density fail. The last
+part also holds the Activ and GatPoly filler rules
+(AFil, GFil) and extra rules of Activ, contacts, gates and implants
+(Act, Cnt, CntB, Gat, pSD, nSDB and more).
+
 Sign-off run 14
 ---------------
 
@@ -276,6 +343,8 @@ outputs +3.025, AHB ports +1.353 ns.
 
 What is not covered
 -------------------
+
+The SRAMs are the kit's black boxes in every DRC part above and in LVS.
 
 The database holds no fill, so extraction and every timing figure leave
 out its coupling. Fill keeps 0.45 um from every wire of its layer, against
