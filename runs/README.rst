@@ -430,6 +430,16 @@ ideal and wires are estimated from the placement.
      - 
      - 
      - 
+   * - sign-off run 15
+     - f589624
+     - make signoff from a clean clone, r19 with the mended fill: SIGNOFF PASS in 31 checks, the record compared (21 of 21 items), every own check passing, 3,446 s
+     - +0.809 (sign-off)
+     - 0.000
+     - +5.752
+     - +0.088 ns (sign-off, fast)
+     - 0
+     - 0
+     - 2,344,831 (sign-off)
 
 Sign-off of r18
 ---------------

@@ -295,7 +295,10 @@ report) and exited 0 after 4,204 s:
    SIGNOFF PASS vtu: 30 passed; not applicable: frozen, levels, faults, record
 
 The record it wrote is byte for byte the committed one of sign-off run
-10, so ``runs/signoff.csv`` did not change. Its slack items in mode func
+10, so ``runs/signoff.csv`` did not change. Sign-off run 15, ``make signoff``
+from a clean clone of ``f589624``, compared that record and passed it
+(``PASS record 21 of 21 items``; ``SIGNOFF PASS vtu: 31 passed``, exit 0
+after 3,446 s). Its slack items in mode func
 (ns; shift mode has the same hold figures and setup +6.540, +7.139 and
 +7.467):
 
