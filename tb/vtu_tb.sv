@@ -647,6 +647,9 @@ module vtu_tb;
   bit checking_on = 0;
   int mode[2] = '{default: 0};
   int idle_pct[2] = '{25, 25};
+  bit keys_still = 0;
+  bit in_idle_window = 0;
+  int key_bus_changes[2] = '{default: 0};
   bit gap_req[2] = '{default: 0};
   slot_t ovr[2][$];
   frame_t key_set[2][$];
@@ -773,6 +776,9 @@ module vtu_tb;
       end
     end
     if (!valid) frame = junk_frame();
+
+    // draw the junk frame anyway, so that the random stream matches the idle test
+    if (!valid && keys_still) frame = next_frame[d];
     next_valid[d] = valid;
     next_frame[d] = frame;
     next_exact[d] = slot.exact && !slot.valid;
@@ -781,6 +787,7 @@ module vtu_tb;
   // inputs change at the falling edge, away from the edges that sample them
   always @(negedge core_clk) begin
     for (int d = 0; d < 2; d++) begin
+      if (in_idle_window && {next_valid[d], next_frame[d]} != {key_valid[d], key_frame[d]}) key_bus_changes[d]++;
       key_valid[d] <= next_valid[d];
       key_frame[d] <= next_frame[d];
       key_exact[d] <= next_exact[d];
@@ -1458,6 +1465,7 @@ module vtu_tb;
   // Both pipelines stay idle for idle_cycles after the tables are written, with the bus
   // quiet. The window is printed for the power measurement, and every action output must
   // stay zero in it. Keys then resume and are checked, to show the gated stages wake up.
+  // Under idle_still an empty slot keeps the last frame on the key bus, as the parser does.
   task automatic test_idle();
     int idle_cycles;
     if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 1500;
@@ -1467,8 +1475,11 @@ module vtu_tb;
     actions_seen[0] = 0;
     actions_seen[1] = 0;
     $display("FIGURE idle_from_ns %0.1f", $realtime);
+    in_idle_window = 1;
     wait_core(idle_cycles);
+    in_idle_window = 0;
     $display("FIGURE idle_to_ns %0.1f", $realtime);
+    $display("idle window: key buses changed in %0d ingress and %0d egress cycles", key_bus_changes[0], key_bus_changes[1]);
     for (int d = 0; d < 2; d++) begin
       if (actions_seen[d] != 0)
         fail($sformatf("%s pipeline gave %0d actions in %0d idle cycles", dir_name(d), actions_seen[d], idle_cycles));
@@ -2435,6 +2446,10 @@ module vtu_tb;
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
+      "idle_still": begin
+        keys_still = 1;
+        test_idle();
+      end
       "random": test_random();
       "updates": test_updates();
       "ahb": test_ahb();
