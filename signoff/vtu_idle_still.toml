@@ -6,7 +6,9 @@ include = ["signoff/vtu.limits.toml", "signoff/power_sources.toml", "signoff/vtu
 extra_rules = false
 
 # Same run and window as vtu_idle.toml, but an empty slot keeps the last key on the bus.
+# The run is given as plusargs because design.json's bench list does not hold it, and a
+# run's name is taken only from that list.
 [power]
-workload = "test=idle_still,seed=11"
+workload = "+test=idle_still +seed=11"
 from_ns = "idle_from_ns"
 to_ns = "idle_to_ns"
