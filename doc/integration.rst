@@ -505,10 +505,17 @@ corner's Liberty and extracted parasitics, and glitches are left out.
      - ``test=workload,seed=1``, the whole run (111.5 us)
      - 81.49 mW
      - sign-off run 10 (``make signoff SIGNOFF_ARGS=--record`` at ``5325498``)
-   * - both pipelines idle
-     - ``test=idle,seed=11``, 1,500 cycles from 70,994.1 ns
+   * - both pipelines idle, key buses held still
+     - ``+test=idle_still +seed=11``, 1,500 cycles from 70,994.1 ns
+     - 6.34 mW
+     - ``signoff run signoff/vtu_idle_still.toml --only power --out
+       build/signoff/power_idle_still`` on r19 at ``79adaf0``, 693 s
+   * - both pipelines idle, traffic on invalid keys
+     - ``test=idle,seed=11``, the same window
      - 7.83 mW
-     - ``signoff run signoff/vtu_idle.toml --only power`` on r19 at ``a75e5a9``
+     - ``signoff run signoff/vtu_idle.toml --only power --out
+       build/signoff/power_idle`` on r19 at ``79adaf0``, 701 s (7.83 mW
+       also at ``a75e5a9``)
 
 The workload run writes the tables while keys arrive in about 70% of the
 cycles, and then sends a key to each pipeline in every cycle for 4,000
@@ -516,54 +523,76 @@ cycles. Its figure is an average over the whole run and is the one that
 the drop analysis uses. On r18, sign-off runs 7 to 9 gave 82.6 mW and the
 idle run 8.09 mW.
 
-The idle run writes the tables, enables lookups and then holds
+Both idle runs write the tables, enable lookups and then hold
 ``key_valid`` low on both pipelines for 1,500 cycles with the bus quiet.
-The testbench drives random data on the key inputs in every cycle in which
-``key_valid`` is low, so the idle figure includes the switching of those
-362 input nets. Every action output is checked to be zero in each idle
-cycle, and 200 keys a pipeline are checked against the model afterwards.
+Every action output is checked to be zero in each idle cycle, and 200
+keys a pipeline are checked against the model afterwards. The two runs
+draw the same random numbers and differ only in the 362 key data inputs
+while ``key_valid`` is low. In ``idle_still`` each data bit keeps its
+last value, as the parser leaves the key buses, and this is the block's
+idle power. In ``idle`` the testbench drives a random frame in every such
+cycle (the key buses changed in all 1,500 cycles of the window), which
+stands for a source that keeps traffic on invalid keys.
 
-With both pipelines idle the block takes a tenth of the workload power.
-The stage registers and SRAM capture flops stand behind clock gates that
-close when no key is in the slot, and the SRAMs are not read, so the
-clock tree runs only up to the gates and the registers behind them hold.
-What remains is the clock tree up to the gates, the registers that are
-never gated (the action output registers, the valid and command token
-shift registers beside the stages, the AHB slave), and the key inputs.
+With both pipelines idle and the key buses still the block takes 6.34 mW,
+under a tenth of the workload power. The stage registers and SRAM capture
+flops stand behind clock gates that close when no key is in the slot, and
+the SRAMs are not read, so the clock tree runs only up to the gates and
+the registers behind them hold. What remains is the clock tree up to the
+gates and the registers that are never gated (the action output
+registers, the valid and command token shift registers beside the stages,
+the AHB slave).
 
 .. list-table::
    :header-rows: 1
 
    * - Group (sign-off's figures)
      - Workload (mW)
-     - Idle (mW)
+     - Idle, keys still (mW)
+     - Idle, invalid key traffic (mW)
    * - clock (the clock tree and its gates)
      - 11.57
      - 4.58
+     - 4.58
    * - sequential
      - 28.56
+     - 1.65
      - 2.57
    * - combinational
      - 11.83
+     - 0.10
      - 0.67
    * - macro (the 12 SRAMs)
      - 29.54
      - 0.005
+     - 0.005
+   * - internal (in the above)
+     - not recorded
+     - 4.23
+     - 5.63
+   * - switching (in the above)
+     - not recorded
+     - 2.07
+     - 2.17
    * - leakage (in the above)
+     - 0.035
      - 0.035
      - 0.035
    * - total
      - 81.49
+     - 6.34
      - 7.83
 
-Read per instance on r18 (``power/instances.tsv`` of the two runs at
-``673b7fd`` and ``8ebd71c``), the ingress
-and egress pipelines take 30.76 and 27.25 mW in the workload and 1.27 mW
-each when idle. Of the idle figure, 0.61 mW is in the port input buffers
-and 0.92 mW in the 362 S1 registers, whose clocks are gated but whose data
-pins follow the random data that the testbench drives on the key inputs.
-Where the chip holds the key buses still while ``key_valid`` is low, most
-of these 1.5 mW should go. That estimate was not measured.
+The key inputs account for the whole difference of 1.49 mW between the
+two idle runs. Read per instance (``power/instances.tsv`` of both runs),
+the 420 input buffers take 0.62 mW with traffic on invalid keys and
+0.05 mW with the buses still. The key normalization stage of each
+pipeline (``u_ig.u_keynorm``, ``u_eg.u_keynorm``), which holds the S1
+registers, takes 0.48 mW against 0.015 mW, because the S1 clocks are
+gated but their data pins follow the key inputs. Each pipeline takes
+1.26 mW in ``idle`` and 0.80 mW in ``idle_still``. In the workload on
+r18 the ingress and egress pipelines took 30.76 and 27.25 mW
+(``power/instances.tsv`` of the runs at ``673b7fd`` and ``8ebd71c``).
 
 Fill and density
 ----------------
@@ -643,6 +672,5 @@ Open items
   one leaf clock net to the next.
 - Capture in scan, and the transitions of ``scan_en`` and ``scan_mode``,
   are not timed in any sign-off mode.
-- The idle power figure includes random switching on the key inputs.
 - The fill is drawn in the GDS only: the timing views and the SPEF leave
   out its coupling.
