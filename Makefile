@@ -44,7 +44,7 @@ signoff-function:
 signoff: build/layout/vtu_final.gds
 	status=0; \
 	$(MAKE) --keep-going xcheck bench layout-check scan-check rules-report sram-reset-check equiv \
-		scan-shift clock-report power-sources-check views views-check || status=1; \
+		scan-shift scan-capture clock-report power-sources-check views views-check || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full || status=1; \
 	$(MAKE) slack-groups || status=1; \
 	exit $$status
@@ -105,8 +105,8 @@ ci:
 	$(MAKE) --keep-going validate signoff-function xcheck xcheck-bad synth layout-ci early \
 		route scan-check scan-check-bad pin-table-check pin-table-check-bad rules-report rules-report-bad \
 		sram-reset-check sram-reset-check-bad equiv-ci \
-		scan-shift scan-shift-bad clock-report clock-report-bad power-sources-check power-sources-check-bad \
-		views views-check views-check-bad signoff-layout
+		scan-shift scan-shift-bad scan-capture scan-capture-bad clock-report clock-report-bad \
+		power-sources-check power-sources-check-bad views views-check views-check-bad signoff-layout
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
@@ -119,6 +119,7 @@ record-picture: build/layout/vtu_place.png
 	convert $< -resize 900x -colors 64 runs/img/$(RUN)_placed.png
 include flow/equiv.mk
 include flow/scan_check.mk
+include flow/scan_capture.mk
 include flow/clock_report.mk
 include flow/views.mk
 include flow/docs.mk

@@ -1,0 +1,388 @@
+`timescale 1ns / 1ps
+
+module scan_capture_tb;
+
+  import scan_capture_pkg::*;
+
+  localparam realtime PERIOD = 40.0;
+
+  typedef enum {ZEROS, ONES, RANDOM, SPARSE, DENSE} fill_t;
+
+  typedef struct {
+    string clock;
+    fill_t fill;
+    int    seed;
+  } pattern_t;
+
+  localparam int PATTERNS = 18;
+  localparam pattern_t PATTERN [PATTERNS] = '{
+    '{"core_clk", ZEROS, 1}, '{"hclk", ZEROS, 2}, '{"core_clk", ONES, 3}, '{"hclk", ONES, 4},
+    '{"core_clk", RANDOM, 5}, '{"hclk", RANDOM, 6}, '{"core_clk", RANDOM, 7}, '{"hclk", RANDOM, 8},
+    '{"core_clk", RANDOM, 9}, '{"hclk", RANDOM, 10}, '{"core_clk", RANDOM, 11}, '{"hclk", RANDOM, 12},
+    '{"core_clk", RANDOM, 13}, '{"hclk", RANDOM, 14}, '{"core_clk", SPARSE, 15}, '{"hclk", SPARSE, 16},
+    '{"core_clk", DENSE, 17}, '{"hclk", DENSE, 18}
+  };
+
+  logic core_clk = 0;
+  logic hclk = 0;
+  logic reference_core_clk = 0;
+  logic reference_hclk = 0;
+  logic scan_en = 1;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // input pins, held through each capture and shared by both copies
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        ig_key_valid;
+  logic [4:0]  ig_key_port;
+  logic [47:0] ig_key_da;
+  logic [47:0] ig_key_sa;
+  logic [31:0] ig_key_outer;
+  logic [31:0] ig_key_inner;
+  logic [15:0] ig_key_etype;
+  logic        eg_key_valid;
+  logic [4:0]  eg_key_port;
+  logic [47:0] eg_key_da;
+  logic [47:0] eg_key_sa;
+  logic [31:0] eg_key_outer;
+  logic [31:0] eg_key_inner;
+  logic [15:0] eg_key_etype;
+
+  // output pins of both copies, compared before each capture edge
+  typedef struct packed {
+    logic        hreadyout;
+    logic        hresp;
+    logic [31:0] hrdata;
+    logic        ig_act_valid;
+    logic        ig_act_hit;
+    logic [1:0]  ig_act_op;
+    logic [15:0] ig_act_tpid;
+    logic [15:0] ig_act_outer_tci;
+    logic [15:0] ig_act_inner_tci;
+    logic [2:0]  ig_act_pcp;
+    logic [8:0]  ig_act_ptr;
+    logic        eg_act_valid;
+    logic        eg_act_hit;
+    logic [1:0]  eg_act_op;
+    logic [15:0] eg_act_tpid;
+    logic [15:0] eg_act_outer_tci;
+    logic [15:0] eg_act_inner_tci;
+    logic [2:0]  eg_act_pcp;
+    logic [8:0]  eg_act_ptr;
+  } outputs_t;
+
+  wire outputs_t dut_outputs;
+  wire outputs_t reference_outputs;
+
+  vtu dut (
+    .core_clk(core_clk),
+    .core_rst_n(1'b1),
+    .hclk(hclk),
+    .hresetn(1'b1),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(dut_outputs.hreadyout),
+    .hresp(dut_outputs.hresp),
+    .hrdata(dut_outputs.hrdata),
+    .ig_key_valid(ig_key_valid),
+    .ig_key_port(ig_key_port),
+    .ig_key_da(ig_key_da),
+    .ig_key_sa(ig_key_sa),
+    .ig_key_outer(ig_key_outer),
+    .ig_key_inner(ig_key_inner),
+    .ig_key_etype(ig_key_etype),
+    .ig_act_valid(dut_outputs.ig_act_valid),
+    .ig_act_hit(dut_outputs.ig_act_hit),
+    .ig_act_op(dut_outputs.ig_act_op),
+    .ig_act_tpid(dut_outputs.ig_act_tpid),
+    .ig_act_outer_tci(dut_outputs.ig_act_outer_tci),
+    .ig_act_inner_tci(dut_outputs.ig_act_inner_tci),
+    .ig_act_pcp(dut_outputs.ig_act_pcp),
+    .ig_act_ptr(dut_outputs.ig_act_ptr),
+    .eg_key_valid(eg_key_valid),
+    .eg_key_port(eg_key_port),
+    .eg_key_da(eg_key_da),
+    .eg_key_sa(eg_key_sa),
+    .eg_key_outer(eg_key_outer),
+    .eg_key_inner(eg_key_inner),
+    .eg_key_etype(eg_key_etype),
+    .eg_act_valid(dut_outputs.eg_act_valid),
+    .eg_act_hit(dut_outputs.eg_act_hit),
+    .eg_act_op(dut_outputs.eg_act_op),
+    .eg_act_tpid(dut_outputs.eg_act_tpid),
+    .eg_act_outer_tci(dut_outputs.eg_act_outer_tci),
+    .eg_act_inner_tci(dut_outputs.eg_act_inner_tci),
+    .eg_act_pcp(dut_outputs.eg_act_pcp),
+    .eg_act_ptr(dut_outputs.eg_act_ptr),
+    .scan_en(scan_en),
+    .scan_mode(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // The reference is never shifted. Its registers are set to the loaded state and it sees
+  // only the capture edge.
+  vtu_reference reference (
+    .core_clk(reference_core_clk),
+    .core_rst_n(1'b1),
+    .hclk(reference_hclk),
+    .hresetn(1'b1),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(reference_outputs.hreadyout),
+    .hresp(reference_outputs.hresp),
+    .hrdata(reference_outputs.hrdata),
+    .ig_key_valid(ig_key_valid),
+    .ig_key_port(ig_key_port),
+    .ig_key_da(ig_key_da),
+    .ig_key_sa(ig_key_sa),
+    .ig_key_outer(ig_key_outer),
+    .ig_key_inner(ig_key_inner),
+    .ig_key_etype(ig_key_etype),
+    .ig_act_valid(reference_outputs.ig_act_valid),
+    .ig_act_hit(reference_outputs.ig_act_hit),
+    .ig_act_op(reference_outputs.ig_act_op),
+    .ig_act_tpid(reference_outputs.ig_act_tpid),
+    .ig_act_outer_tci(reference_outputs.ig_act_outer_tci),
+    .ig_act_inner_tci(reference_outputs.ig_act_inner_tci),
+    .ig_act_pcp(reference_outputs.ig_act_pcp),
+    .ig_act_ptr(reference_outputs.ig_act_ptr),
+    .eg_key_valid(eg_key_valid),
+    .eg_key_port(eg_key_port),
+    .eg_key_da(eg_key_da),
+    .eg_key_sa(eg_key_sa),
+    .eg_key_outer(eg_key_outer),
+    .eg_key_inner(eg_key_inner),
+    .eg_key_etype(eg_key_etype),
+    .eg_act_valid(reference_outputs.eg_act_valid),
+    .eg_act_hit(reference_outputs.eg_act_hit),
+    .eg_act_op(reference_outputs.eg_act_op),
+    .eg_act_tpid(reference_outputs.eg_act_tpid),
+    .eg_act_outer_tci(reference_outputs.eg_act_outer_tci),
+    .eg_act_inner_tci(reference_outputs.eg_act_inner_tci),
+    .eg_act_pcp(reference_outputs.eg_act_pcp),
+    .eg_act_ptr(reference_outputs.eg_act_ptr),
+    .scan_en(1'b0),
+    .scan_mode(1'b1),
+    .scan_in(16'h0000),
+    .scan_out()
+  );
+
+  // flop names, link inversions, the register map of the reference and the SRAM models
+  scan_capture_map map ();
+
+  logic state [CHAINS][MAX_LENGTH];
+  logic captured_from [CHAINS][MAX_LENGTH];
+  logic expected [CHAINS][MAX_LENGTH];
+  logic unloaded [CHAINS][MAX_LENGTH];
+  logic [63:0] sram_read [SRAMS];
+  bit ever_changed [CHAINS][MAX_LENGTH];
+  string failed_in [CHAINS][MAX_LENGTH];
+  string first_fault [CHAINS][MAX_LENGTH];
+  int bad_patterns;
+  int side_faults [PATTERNS];
+
+  // SRAM array contents, the same in both copies
+  function automatic logic [63:0] sram_word(int seed, int sram, int address);
+    automatic logic [63:0] word = 64'h9e37_79b9_7f4a_7c15 * (seed * 4099 + sram * 521 + address + 1);
+    return word ^ (word >> 29);
+  endfunction
+
+  function automatic bit draw(fill_t fill);
+    case (fill)
+      ZEROS:   return 0;
+      ONES:    return 1;
+      SPARSE:  return $urandom_range(7) == 0;
+      DENSE:   return $urandom_range(7) != 0;
+      default: return $urandom_range(1);
+    endcase
+  endfunction
+
+  function automatic logic [63:0] draw_word(fill_t fill);
+    logic [63:0] word;
+    for (int index = 0; index < 64; index++) word[index] = draw(fill);
+    return word;
+  endfunction
+
+  // flop state, SRAM read registers and input pins of one pattern
+  function automatic void build_pattern(pattern_t pattern);
+    logic [63:0] pins [7];
+    void'($urandom(pattern.seed));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        state[chain][position] = draw(pattern.fill);
+      end
+    end
+    for (int sram = 0; sram < SRAMS; sram++) sram_read[sram] = draw_word(pattern.fill);
+    foreach (pins[index]) pins[index] = draw_word(pattern.fill);
+    {hsel, haddr, htrans, hwrite, hsize, hwdata, hready} = pins[0];
+    {ig_key_valid, ig_key_port, ig_key_da} = pins[1];
+    {ig_key_sa, ig_key_etype} = pins[2];
+    {ig_key_outer, ig_key_inner} = pins[3];
+    {eg_key_valid, eg_key_port, eg_key_da} = pins[4];
+    {eg_key_sa, eg_key_etype} = pins[5];
+    {eg_key_outer, eg_key_inner} = pins[6];
+  endfunction
+
+  // One shift cycle on both clocks. Before the edge scan_out shows flop length - 1 - cycle of
+  // the last capture, and the bit for flop MAX_LENGTH - 1 - cycle of the next load goes in.
+  task automatic shift_cycle(int cycle, bit unload, bit load);
+    #(PERIOD / 4);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int position = MAX_LENGTH - 1 - cycle;
+      scan_in[chain] = load && position < CHAIN_LENGTH[chain]
+          ? state[chain][position] ^ map.load_invert[chain][position] : 1'b0;
+    end
+    #(PERIOD / 4);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int position = CHAIN_LENGTH[chain] - 1 - cycle;
+      if (unload && position >= 0) begin
+        unloaded[chain][position] = scan_out[chain] ^ map.unload_invert[chain][position];
+      end
+    end
+    core_clk = 1;
+    hclk = 1;
+    #(PERIOD / 2);
+    core_clk = 0;
+    hclk = 0;
+  endtask
+
+  // one edge of the pattern's clock in both copies, with scan_en low
+  task automatic capture(int number, pattern_t pattern);
+    #(PERIOD / 4);
+    scan_en = 0;
+    map.deposit_reference();
+    map.deposit_srams(pattern.seed);
+    #(PERIOD / 4);
+    if ($isunknown(dut_outputs) || dut_outputs !== reference_outputs) begin
+      $display("FAIL outputs: %h, reference %h in pattern %0d", dut_outputs, reference_outputs, number);
+      side_faults[number]++;
+    end
+    if (pattern.clock == "hclk") begin
+      hclk = 1;
+      reference_hclk = 1;
+    end else begin
+      core_clk = 1;
+      reference_core_clk = 1;
+    end
+    #(PERIOD / 4);
+    map.sample_reference();
+    captured_from = state;
+    side_faults[number] += map.compare_srams(number);
+    #(PERIOD / 4);
+    core_clk = 0;
+    hclk = 0;
+    reference_core_clk = 0;
+    reference_hclk = 0;
+    #(PERIOD / 4);
+    scan_en = 1;
+  endtask
+
+  function automatic void compare(int number, pattern_t pattern);
+    int changed = 0;
+    int changed_on_clock = 0;
+    int wrong = 0;
+    int unknown = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        logic want = expected[chain][position];
+        logic got = unloaded[chain][position];
+        string fault = "";
+        if ($isunknown(want)) begin
+          fault = "reference unknown";
+        end else if ($isunknown(got)) begin
+          fault = "X unloaded";
+        end else if (got !== want) begin
+          fault = $sformatf("unloaded %0b, reference %0b", got, want);
+        end
+        if (fault != "") begin
+          if ($isunknown(want) || $isunknown(got)) unknown++;
+          wrong++;
+          if (failed_in[chain][position] == "") begin
+            first_fault[chain][position] = $sformatf("%s in pattern %0d", fault, number);
+            failed_in[chain][position] = $sformatf("%0d", number);
+          end else begin
+            failed_in[chain][position] = {failed_in[chain][position], $sformatf(" %0d", number)};
+          end
+        end
+        if (want !== captured_from[chain][position]) begin
+          changed++;
+          ever_changed[chain][position] = 1;
+          if (CHAIN_CLOCK[chain] == pattern.clock) changed_on_clock++;
+        end
+      end
+    end
+
+    // a capture that changes no flop would compare the load with itself
+    if (wrong == 0 && changed_on_clock > 0 && side_faults[number] == 0) begin
+      $display("pass pattern %0d: %s, %s, %0d flops, outputs and %0d SRAMs match, %0d flops changed by the capture",
+               number, pattern.clock, pattern.fill.name(), FLOPS, SRAMS, changed);
+    end else begin
+      $display("FAIL pattern %0d: %s, %s, %0d of %0d flops differ (%0d unknown), %0d output or SRAM faults, %0d flops changed by the capture",
+               number, pattern.clock, pattern.fill.name(), wrong, FLOPS, unknown, side_faults[number], changed);
+      bad_patterns++;
+    end
+  endfunction
+
+  initial begin
+    int failed_flops;
+    int wrong_widths;
+    int new_values;
+    bit load;
+
+    $display("scan capture: %0d patterns, %0d flops in %0d chains, %0d SRAMs", PATTERNS, FLOPS, CHAINS, SRAMS);
+    map.setup_chains();
+    wrong_widths = map.check_reference_widths();
+
+    // Each load shifts out the capture of the pattern before it. A last shift unloads the
+    // final pattern.
+    bad_patterns = 0;
+    failed_flops = 0;
+    for (int number = 0; number <= PATTERNS; number++) begin
+      load = number < PATTERNS;
+      if (load) build_pattern(PATTERN[number]);
+      for (int cycle = 0; cycle < MAX_LENGTH; cycle++) shift_cycle(cycle, number > 0, load);
+      if (number > 0) compare(number - 1, PATTERN[number - 1]);
+      if (load) capture(number, PATTERN[number]);
+    end
+
+    new_values = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        new_values += ever_changed[chain][position];
+        if (failed_in[chain][position] != "") begin
+          $display("FAIL flop %s: chain %0d position %0d, %s, failed in patterns %s",
+                   map.flop_name[chain][position], chain, position, first_fault[chain][position],
+                   failed_in[chain][position]);
+          failed_flops++;
+        end
+      end
+    end
+
+    $display("flops given a new value by a capture: %0d of %0d", new_values, FLOPS);
+    if (failed_flops == 0 && bad_patterns == 0 && wrong_widths == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d flops", failed_flops);
+      $error("%0d scan flops captured a wrong value", failed_flops);
+    end
+    $finish;
+  end
+
+endmodule
