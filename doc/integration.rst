@@ -486,6 +486,10 @@ to reach every scan flop and clock gate, and the tester should change it
 with the clocks stopped.
 ``make scan-shift`` shifted a stream through all 16 chains of the final
 netlist in sign-off run 10.
+``make scan-capture`` loads every chain of the r19 netlist, gives one
+``core_clk`` or ``hclk`` edge with ``scan_en`` low and the resets high,
+and compares every scan flop with the RTL, in 18 patterns. It is not a
+set of tester patterns and takes no cell delays into account.
 
 Power
 -----
