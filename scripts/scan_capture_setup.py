@@ -136,6 +136,10 @@ for base, bits in registers.items():
         fail(f"register {base} is wider than {WIDEST - 1} bits")
 
 
+def bit_name(match):
+    return match.group(1) if match.group(2) is None else f"{match.group(1)}[{match.group(2)}]"
+
+
 def display_name(flop):
     return flop.lstrip("\\")
 
@@ -173,6 +177,7 @@ out.append("")
 out.append("  import scan_capture_pkg::*;")
 out.append("")
 out.append("  string flop_name [CHAINS][MAX_LENGTH];")
+out.append("  string register_bit [CHAINS][MAX_LENGTH];")
 out.append("  bit load_invert [CHAINS][MAX_LENGTH];")
 out.append("  bit unload_invert [CHAINS][MAX_LENGTH];")
 out.append("")
@@ -180,6 +185,7 @@ out.append("  function automatic void setup_chains();")
 for chain, members in enumerate(chains):
     for position, (flop, load, unload) in enumerate(members):
         out.append(f'    flop_name[{chain}][{position}] = "{display_name(flop)}";')
+        out.append(f'    register_bit[{chain}][{position}] = "{register_pattern.sub(bit_name, flop)}";')
         if load:
             out.append(f"    load_invert[{chain}][{position}] = 1;")
         if unload:

@@ -5,23 +5,33 @@ module scan_capture_tb;
   import scan_capture_pkg::*;
 
   localparam realtime PERIOD = 40.0;
+  localparam string PIPELINE [2] = '{"u_ig", "u_eg"};
 
-  typedef enum {ZEROS, ONES, RANDOM, SPARSE, DENSE} fill_t;
+  typedef enum {ZEROS, ONES, RANDOM, SPARSE, DENSE, WRITE} fill_t;
 
+  // A WRITE pattern is random, but holds a write to one table entry at the strobe stage of
+  // both table command units, so that the entry's clock gate opens at the capture.
   typedef struct {
     string clock;
     fill_t fill;
     int    seed;
+    string table_name;
+    int    entry;
   } pattern_t;
 
-  localparam int PATTERNS = 18;
-  localparam pattern_t PATTERN [PATTERNS] = '{
-    '{"core_clk", ZEROS, 1}, '{"hclk", ZEROS, 2}, '{"core_clk", ONES, 3}, '{"hclk", ONES, 4},
-    '{"core_clk", RANDOM, 5}, '{"hclk", RANDOM, 6}, '{"core_clk", RANDOM, 7}, '{"hclk", RANDOM, 8},
-    '{"core_clk", RANDOM, 9}, '{"hclk", RANDOM, 10}, '{"core_clk", RANDOM, 11}, '{"hclk", RANDOM, 12},
-    '{"core_clk", RANDOM, 13}, '{"hclk", RANDOM, 14}, '{"core_clk", SPARSE, 15}, '{"hclk", SPARSE, 16},
-    '{"core_clk", DENSE, 17}, '{"hclk", DENSE, 18}
+  typedef struct {
+    string name;
+    int    entries;
+  } table_t;
+
+  localparam int TABLES = 7;
+  localparam table_t TABLE [TABLES] = '{
+    '{"spill", 20}, '{"l2", 64}, '{"profile", 16}, '{"pcp", 8}, '{"tpid", 4}, '{"root", 1}, '{"ctrl", 1}
   };
+
+  localparam fill_t PATTERN_FILL [9] = '{ZEROS, ONES, RANDOM, RANDOM, RANDOM, RANDOM, RANDOM, SPARSE, DENSE};
+
+  pattern_t patterns [$];
 
   logic core_clk = 0;
   logic hclk = 0;
@@ -190,13 +200,19 @@ module scan_capture_tb;
   logic state [CHAINS][MAX_LENGTH];
   logic captured_from [CHAINS][MAX_LENGTH];
   logic expected [CHAINS][MAX_LENGTH];
+  logic captured_expected [CHAINS][MAX_LENGTH];
+  bit aimed [CHAINS][MAX_LENGTH];
+  bit captured_aimed [CHAINS][MAX_LENGTH];
+  string entry_prefix [$];
   logic unloaded [CHAINS][MAX_LENGTH];
   logic [63:0] sram_read [SRAMS];
   bit ever_changed [CHAINS][MAX_LENGTH];
   string failed_in [CHAINS][MAX_LENGTH];
   string first_fault [CHAINS][MAX_LENGTH];
   int bad_patterns;
-  int side_faults [PATTERNS];
+  int setup_faults;
+  int side_faults [int];
+  int flop_at [string];
 
   // SRAM array contents, the same in both copies
   function automatic logic [63:0] sram_word(int seed, int sram, int address);
@@ -220,15 +236,122 @@ module scan_capture_tb;
     return word;
   endfunction
 
+  function automatic void add_pattern(string clock, fill_t fill, string table_name = "", int entry = 0);
+    patterns.push_back('{clock, fill, patterns.size() + 1, table_name, entry});
+  endfunction
+
+  // bits low to low + width - 1 of an RTL register, in the loaded state
+  function automatic int set_register(string name, int low, int width, logic [31:0] value);
+    for (int index = 0; index < width; index++) begin
+      string key = width == 1 && low < 0 ? name : $sformatf("%s[%0d]", name, low + index);
+      if (!flop_at.exists(key)) begin
+        $display("FAIL pattern setup: no flop holds %s", key);
+        return 1;
+      end
+      state[flop_at[key] / MAX_LENGTH][flop_at[key] % MAX_LENGTH] = value[index];
+    end
+    return 0;
+  endfunction
+
+  // address and target of a write to one entry, as the table command unit holds them
+  function automatic int hold_write(pattern_t pattern);
+    int missing = 0;
+    logic [9:0] address;
+    logic [3:0] target;
+    case (pattern.table_name)
+      "spill": begin
+        address = {pattern.entry[4], 1'b0, pattern.entry[3:0], 4'd10};
+        target = reference.u_ig.u_tcmd.TABLE_SPILL;
+      end
+      "l2": begin
+        address = {3'd0, pattern.entry[5:0], 1'b1};
+        target = reference.u_ig.u_tcmd.TABLE_L2;
+      end
+      "profile": begin
+        address = {6'd0, pattern.entry[3:0]};
+        target = reference.u_ig.u_tcmd.TABLE_PROFILE;
+      end
+      "pcp": begin
+        address = {7'd0, pattern.entry[2:0]};
+        target = reference.u_ig.u_tcmd.TABLE_PCP;
+      end
+      "tpid": begin
+        address = {8'd0, pattern.entry[1:0]};
+        target = reference.u_ig.u_tcmd.TABLE_TPID;
+      end
+      "root": begin
+        address = '0;
+        target = reference.u_ig.u_tcmd.TABLE_ROOT;
+      end
+      default: begin
+        address = '0;
+        target = reference.u_ig.u_tcmd.TABLE_CTRL;
+      end
+    endcase
+    foreach (PIPELINE[index]) begin
+      string unit = {PIPELINE[index], ".u_tcmd"};
+      case (pattern.table_name)
+        "spill":   entry_prefix.push_back($sformatf("%s.u_spill.g_entry[%0d].", PIPELINE[index], pattern.entry));
+        "l2":      entry_prefix.push_back($sformatf("%s.u_cutwalk.g_l2[%0d].", PIPELINE[index], pattern.entry));
+        "profile": entry_prefix.push_back($sformatf("%s.u_bucket.g_profile[%0d].", PIPELINE[index], pattern.entry));
+        "pcp":     entry_prefix.push_back($sformatf("%s.u_resolve.g_pcp[%0d].", PIPELINE[index], pattern.entry));
+        "tpid":    entry_prefix.push_back($sformatf("%s.u_keynorm.g_tpid[%0d].", PIPELINE[index], pattern.entry));
+        "root":    entry_prefix.push_back($sformatf("%s.u_cutwalk.root[", PIPELINE[index]));
+        default: begin
+          entry_prefix.push_back($sformatf("%s.u_resolve.lookup_enable", PIPELINE[index]));
+          entry_prefix.push_back($sformatf("%s.u_resolve.default_pointer[", PIPELINE[index]));
+        end
+      endcase
+      missing += set_register({unit, ".token"}, 1, 10, '1);
+      missing += set_register({unit, ".command_write"}, -1, 1, 1'b1);
+      missing += set_register({unit, ".target"}, 0, 4, target);
+      missing += set_register({unit, ".address"}, 0, 10, address);
+    end
+    return missing;
+  endfunction
+
+  // The written entry's flops are loaded with the complement of what the write will give
+  // them, found by clocking the reference alone, so that each of them must change.
+  task automatic aim_write(pattern_t pattern);
+    map.deposit_reference();
+    map.deposit_srams(pattern.seed);
+    #(PERIOD / 4);
+    reference_core_clk = 1;
+    #(PERIOD / 4);
+    map.sample_reference();
+    reference_core_clk = 0;
+    #(PERIOD / 4);
+    foreach (entry_prefix[index]) begin
+      int found = 0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+          string name = map.register_bit[chain][position];
+          if (name.substr(0, entry_prefix[index].len() - 1) == entry_prefix[index]) begin
+            aimed[chain][position] = 1;
+            if (expected[chain][position] === state[chain][position]) state[chain][position] ^= 1'b1;
+            found++;
+          end
+        end
+      end
+      if (found == 0) begin
+        $display("FAIL pattern setup: no flop of %s", entry_prefix[index]);
+        setup_faults++;
+      end
+    end
+  endtask
+
   // flop state, SRAM read registers and input pins of one pattern
   function automatic void build_pattern(pattern_t pattern);
     logic [63:0] pins [7];
     void'($urandom(pattern.seed));
+    aimed = '{default: '0};
+    entry_prefix.delete();
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
         state[chain][position] = draw(pattern.fill);
       end
     end
+    if (pattern.fill == WRITE) setup_faults += hold_write(pattern);
     for (int sram = 0; sram < SRAMS; sram++) sram_read[sram] = draw_word(pattern.fill);
     foreach (pins[index]) pins[index] = draw_word(pattern.fill);
     {hsel, haddr, htrans, hwrite, hsize, hwdata, hready} = pins[0];
@@ -265,6 +388,7 @@ module scan_capture_tb;
 
   // one edge of the pattern's clock in both copies, with scan_en low
   task automatic capture(int number, pattern_t pattern);
+    side_faults[number] = 0;
     #(PERIOD / 4);
     scan_en = 0;
     map.deposit_reference();
@@ -284,6 +408,8 @@ module scan_capture_tb;
     #(PERIOD / 4);
     map.sample_reference();
     captured_from = state;
+    captured_expected = expected;
+    captured_aimed = aimed;
     side_faults[number] += map.compare_srams(number);
     #(PERIOD / 4);
     core_clk = 0;
@@ -294,14 +420,20 @@ module scan_capture_tb;
     scan_en = 1;
   endtask
 
+  function automatic string describe(pattern_t pattern);
+    if (pattern.fill != WRITE) return pattern.fill.name();
+    return $sformatf("%s %s %0d", pattern.fill.name(), pattern.table_name, pattern.entry);
+  endfunction
+
   function automatic void compare(int number, pattern_t pattern);
     int changed = 0;
     int changed_on_clock = 0;
     int wrong = 0;
     int unknown = 0;
+    int missed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
-        logic want = expected[chain][position];
+        logic want = captured_expected[chain][position];
         logic got = unloaded[chain][position];
         string fault = "";
         if ($isunknown(want)) begin
@@ -321,6 +453,7 @@ module scan_capture_tb;
             failed_in[chain][position] = {failed_in[chain][position], $sformatf(" %0d", number)};
           end
         end
+        if (captured_aimed[chain][position] && want === captured_from[chain][position]) missed++;
         if (want !== captured_from[chain][position]) begin
           changed++;
           ever_changed[chain][position] = 1;
@@ -330,12 +463,16 @@ module scan_capture_tb;
     end
 
     // a capture that changes no flop would compare the load with itself
+    if (missed > 0) begin
+      $display("FAIL pattern %0d: %0d flops of the written entry kept their load", number, missed);
+      side_faults[number]++;
+    end
     if (wrong == 0 && changed_on_clock > 0 && side_faults[number] == 0) begin
       $display("pass pattern %0d: %s, %s, %0d flops, outputs and %0d SRAMs match, %0d flops changed by the capture",
-               number, pattern.clock, pattern.fill.name(), FLOPS, SRAMS, changed);
+               number, pattern.clock, describe(pattern), FLOPS, SRAMS, changed);
     end else begin
       $display("FAIL pattern %0d: %s, %s, %0d of %0d flops differ (%0d unknown), %0d output or SRAM faults, %0d flops changed by the capture",
-               number, pattern.clock, pattern.fill.name(), wrong, FLOPS, unknown, side_faults[number], changed);
+               number, pattern.clock, describe(pattern), wrong, FLOPS, unknown, side_faults[number], changed);
       bad_patterns++;
     end
   endfunction
@@ -346,20 +483,36 @@ module scan_capture_tb;
     int new_values;
     bit load;
 
-    $display("scan capture: %0d patterns, %0d flops in %0d chains, %0d SRAMs", PATTERNS, FLOPS, CHAINS, SRAMS);
+    // all zeros and all ones, then random fills, then a write to every table entry
+    foreach (PATTERN_FILL[index]) begin
+      add_pattern("core_clk", PATTERN_FILL[index]);
+      add_pattern("hclk", PATTERN_FILL[index]);
+    end
+    foreach (TABLE[index]) begin
+      for (int entry = 0; entry < TABLE[index].entries; entry++) add_pattern("core_clk", WRITE, TABLE[index].name, entry);
+    end
+
+    $display("scan capture: %0d patterns, %0d flops in %0d chains, %0d SRAMs", patterns.size(), FLOPS, CHAINS, SRAMS);
     map.setup_chains();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+        flop_at[map.register_bit[chain][position]] = chain * MAX_LENGTH + position;
+      end
+    end
     wrong_widths = map.check_reference_widths();
 
     // Each load shifts out the capture of the pattern before it. A last shift unloads the
     // final pattern.
     bad_patterns = 0;
     failed_flops = 0;
-    for (int number = 0; number <= PATTERNS; number++) begin
-      load = number < PATTERNS;
-      if (load) build_pattern(PATTERN[number]);
+    setup_faults = 0;
+    for (int number = 0; number <= patterns.size(); number++) begin
+      load = number < patterns.size();
+      if (load) build_pattern(patterns[number]);
+      if (load && patterns[number].fill == WRITE) aim_write(patterns[number]);
       for (int cycle = 0; cycle < MAX_LENGTH; cycle++) shift_cycle(cycle, number > 0, load);
-      if (number > 0) compare(number - 1, PATTERN[number - 1]);
-      if (load) capture(number, PATTERN[number]);
+      if (number > 0) compare(number - 1, patterns[number - 1]);
+      if (load) capture(number, patterns[number]);
     end
 
     new_values = 0;
@@ -376,7 +529,7 @@ module scan_capture_tb;
     end
 
     $display("flops given a new value by a capture: %0d of %0d", new_values, FLOPS);
-    if (failed_flops == 0 && bad_patterns == 0 && wrong_widths == 0) begin
+    if (failed_flops == 0 && bad_patterns == 0 && wrong_widths == 0 && setup_faults == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d flops", failed_flops);
