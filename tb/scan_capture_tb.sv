@@ -7,10 +7,12 @@ module scan_capture_tb;
   localparam realtime PERIOD = 40.0;
   localparam string PIPELINE [2] = '{"u_ig", "u_eg"};
 
-  typedef enum {ZEROS, ONES, RANDOM, SPARSE, DENSE, WRITE} fill_t;
+  typedef enum {ZEROS, ONES, RANDOM, SPARSE, DENSE, WRITE, READ, BUS} fill_t;
 
   // A WRITE pattern is random, but holds a write to one table entry at the strobe stage of
-  // both table command units, so that the entry's clock gate opens at the capture.
+  // both table command units, so that the entry's clock gate opens at the capture. READ holds
+  // the end of a table read there, and BUS a bus write whose command enters one entry of the
+  // command queue.
   typedef struct {
     string clock;
     fill_t fill;
@@ -253,6 +255,37 @@ module scan_capture_tb;
     return 0;
   endfunction
 
+  // a bus write in its data phase, with the command register full and queue entry free
+  function automatic int hold_bus_write(int entry);
+    logic [2:0] gray = 3'(entry ^ (entry >> 1));
+    int missing = 0;
+    missing += set_register("ahb_srst_n", -1, 1, 1'b1);
+    missing += set_register("u_ahb.phase_q", 0, 3, reference.u_ahb.WRITE);
+    missing += set_register("u_ahb.start_count_q", 0, 3, 3'd7);
+    missing += set_register("u_ahb.cmd_valid_q", -1, 1, 1'b1);
+    missing += set_register("u_cmd_fifo.wptr_q", 0, 3, gray);
+    missing += set_register("u_cmd_fifo.u_rptr_sync.stage2_q", 0, 3, gray);
+    {hsel, htrans, hready, hsize, haddr[1:0]} = {1'b1, 2'b10, 1'b1, 3'd2, 2'b00};
+    entry_prefix = '{"u_ahb.cmd_q[", "u_ahb.word_q[", "u_ahb.write_q", "u_ahb.dir_q",
+                     $sformatf("u_cmd_fifo.g_entry[%0d].", entry)};
+    return missing;
+  endfunction
+
+  // the end of a table read in both table command units
+  function automatic int hold_read();
+    int missing = 0;
+    foreach (PIPELINE[index]) begin
+      string unit = {PIPELINE[index], ".u_tcmd"};
+      missing += set_register({unit, ".token"}, 1, 10, '1);
+      missing += set_register({unit, ".finish"}, 1, 10, '1);
+      missing += set_register({unit, ".command_write"}, -1, 1, 1'b0);
+      missing += set_register({unit, ".target"}, 0, 4, reference.u_ig.u_tcmd.TABLE_SPILL);
+      entry_prefix.push_back({unit, ".rsp_rdata["});
+      entry_prefix.push_back({unit, ".rsp_epoch"});
+    end
+    return missing;
+  endfunction
+
   // address and target of a write to one entry, as the table command unit holds them
   function automatic int hold_write(pattern_t pattern);
     int missing = 0;
@@ -310,33 +343,44 @@ module scan_capture_tb;
     return missing;
   endfunction
 
-  // The written entry's flops are loaded with the complement of what the write will give
-  // them, found by clocking the reference alone, so that each of them must change.
-  task automatic aim_write(pattern_t pattern);
-    map.deposit_reference();
-    map.deposit_srams(pattern.seed);
-    #(PERIOD / 4);
-    reference_core_clk = 1;
-    #(PERIOD / 4);
-    map.sample_reference();
-    reference_core_clk = 0;
-    #(PERIOD / 4);
-    foreach (entry_prefix[index]) begin
-      int found = 0;
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
-          string name = map.register_bit[chain][position];
-          if (name.substr(0, entry_prefix[index].len() - 1) == entry_prefix[index]) begin
-            aimed[chain][position] = 1;
-            if (expected[chain][position] === state[chain][position]) state[chain][position] ^= 1'b1;
-            found++;
+  // The flops that the command loads are given the complement of what it will give them,
+  // found by clocking the reference alone. Flipping one of them can change what another
+  // loads (the bus command register feeds the queue), so this repeats until none is left.
+  task automatic aim_command(pattern_t pattern);
+    int flipped;
+    for (int round = 0; round < 4; round++) begin
+      map.deposit_reference();
+      map.deposit_srams(pattern.seed);
+      #(PERIOD / 4);
+      if (pattern.clock == "hclk") reference_hclk = 1;
+      else reference_core_clk = 1;
+      #(PERIOD / 4);
+      map.sample_reference();
+      reference_core_clk = 0;
+      reference_hclk = 0;
+      #(PERIOD / 4);
+      flipped = 0;
+      foreach (entry_prefix[index]) begin
+        int found = 0;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
+            string name = map.register_bit[chain][position];
+            if (name.substr(0, entry_prefix[index].len() - 1) == entry_prefix[index]) begin
+              aimed[chain][position] = 1;
+              if (expected[chain][position] === state[chain][position]) begin
+                state[chain][position] ^= 1'b1;
+                flipped++;
+              end
+              found++;
+            end
           end
         end
+        if (found == 0 && round == 0) begin
+          $display("FAIL pattern setup: no flop of %s", entry_prefix[index]);
+          setup_faults++;
+        end
       end
-      if (found == 0) begin
-        $display("FAIL pattern setup: no flop of %s", entry_prefix[index]);
-        setup_faults++;
-      end
+      if (flipped == 0) break;
     end
   endtask
 
@@ -351,7 +395,6 @@ module scan_capture_tb;
         state[chain][position] = draw(pattern.fill);
       end
     end
-    if (pattern.fill == WRITE) setup_faults += hold_write(pattern);
     for (int sram = 0; sram < SRAMS; sram++) sram_read[sram] = draw_word(pattern.fill);
     foreach (pins[index]) pins[index] = draw_word(pattern.fill);
     {hsel, haddr, htrans, hwrite, hsize, hwdata, hready} = pins[0];
@@ -361,6 +404,12 @@ module scan_capture_tb;
     {eg_key_valid, eg_key_port, eg_key_da} = pins[4];
     {eg_key_sa, eg_key_etype} = pins[5];
     {eg_key_outer, eg_key_inner} = pins[6];
+    case (pattern.fill)
+      WRITE:   setup_faults += hold_write(pattern);
+      READ:    setup_faults += hold_read();
+      BUS:     setup_faults += hold_bus_write(pattern.entry);
+      default: ;
+    endcase
   endfunction
 
   // One shift cycle on both clocks. Before the edge scan_out shows flop length - 1 - cycle of
@@ -421,7 +470,7 @@ module scan_capture_tb;
   endtask
 
   function automatic string describe(pattern_t pattern);
-    if (pattern.fill != WRITE) return pattern.fill.name();
+    if (pattern.fill < WRITE) return pattern.fill.name();
     return $sformatf("%s %s %0d", pattern.fill.name(), pattern.table_name, pattern.entry);
   endfunction
 
@@ -483,7 +532,8 @@ module scan_capture_tb;
     int new_values;
     bit load;
 
-    // all zeros and all ones, then random fills, then a write to every table entry
+    // all zeros and all ones, random fills, a write to every table entry, a table read and a
+    // bus write into each command queue entry
     foreach (PATTERN_FILL[index]) begin
       add_pattern("core_clk", PATTERN_FILL[index]);
       add_pattern("hclk", PATTERN_FILL[index]);
@@ -491,6 +541,8 @@ module scan_capture_tb;
     foreach (TABLE[index]) begin
       for (int entry = 0; entry < TABLE[index].entries; entry++) add_pattern("core_clk", WRITE, TABLE[index].name, entry);
     end
+    add_pattern("core_clk", READ, "spill");
+    for (int entry = 0; entry < 4; entry++) add_pattern("hclk", BUS, "command queue", entry);
 
     $display("scan capture: %0d patterns, %0d flops in %0d chains, %0d SRAMs", patterns.size(), FLOPS, CHAINS, SRAMS);
     map.setup_chains();
@@ -509,7 +561,7 @@ module scan_capture_tb;
     for (int number = 0; number <= patterns.size(); number++) begin
       load = number < patterns.size();
       if (load) build_pattern(patterns[number]);
-      if (load && patterns[number].fill == WRITE) aim_write(patterns[number]);
+      if (load && patterns[number].fill >= WRITE) aim_command(patterns[number]);
       for (int cycle = 0; cycle < MAX_LENGTH; cycle++) shift_cycle(cycle, number > 0, load);
       if (number > 0) compare(number - 1, patterns[number - 1]);
       if (load) capture(number, patterns[number]);
