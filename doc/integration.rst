@@ -488,7 +488,7 @@ with the clocks stopped.
 netlist in sign-off run 10.
 ``make scan-capture`` loads every chain of the r19 netlist, gives one
 ``core_clk`` or ``hclk`` edge with ``scan_en`` low and the resets high,
-and compares every scan flop with the RTL, in 132 patterns. It is not a
+and compares every scan flop with the RTL, in 137 patterns. It is not a
 set of tester patterns and takes no cell delays into account.
 
 Power

@@ -27,7 +27,8 @@ define scan_capture
 	patterns=$$(grep -cE '^(pass|FAIL) pattern' $(2)/capture.log); \
 	planned=$$(sed -n 's/^scan capture: \([0-9]*\) patterns, .*/\1/p' $(2)/capture.log); \
 	changed=$$(sed -n 's/^flops given a new value by a capture: \([0-9]*\) of \([0-9]*\)$$/\1/p' $(2)/capture.log); \
-	if [ -z "$$planned" ] || [ $$patterns -ne $$planned ] || [ -z "$$changed" ]; then \
+	both=$$(sed -n 's/^flops that captured both 0 and 1: \([0-9]*\) of \([0-9]*\)$$/\1/p' $(2)/capture.log); \
+	if [ -z "$$planned" ] || [ $$patterns -ne $$planned ] || [ -z "$$changed" ] || [ -z "$$both" ]; then \
 		tail -20 $(2)/capture.log; \
 		echo "FAIL scan capture: $$patterns of $${planned:-?} patterns or no flop count in $(2)/capture.log"; exit 1; fi; \
 	if grep -q '^FAIL reference register' $(2)/capture.log; then \
@@ -46,7 +47,7 @@ scan-capture: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CAPTURE_SOURCES) $(KIT_MODELS)
 	core=$$(grep -c '^pass pattern [0-9]*: core_clk' $$log); \
 	bus=$$(grep -c '^pass pattern [0-9]*: hclk' $$log); \
 	echo "scan-capture: $$flops flops match the RTL in $$patterns patterns ($$core core_clk, $$bus hclk)," \
-		"$$changed took a new value, in $$seconds s"
+		"$$changed took a new value and $$both captured both 0 and 1, in $$seconds s"
 
 # spoiled copy: a core_clk flop whose D is its scan input, and the hclk flop of the bus reset
 # with D tied low

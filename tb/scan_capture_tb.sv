@@ -209,6 +209,8 @@ module scan_capture_tb;
   logic unloaded [CHAINS][MAX_LENGTH];
   logic [63:0] sram_read [SRAMS];
   bit ever_changed [CHAINS][MAX_LENGTH];
+  bit captured_zero [CHAINS][MAX_LENGTH];
+  bit captured_one [CHAINS][MAX_LENGTH];
   string failed_in [CHAINS][MAX_LENGTH];
   string first_fault [CHAINS][MAX_LENGTH];
   int bad_patterns;
@@ -503,6 +505,8 @@ module scan_capture_tb;
           end
         end
         if (captured_aimed[chain][position] && want === captured_from[chain][position]) missed++;
+        if (want === 1'b0) captured_zero[chain][position] = 1;
+        if (want === 1'b1) captured_one[chain][position] = 1;
         if (want !== captured_from[chain][position]) begin
           changed++;
           ever_changed[chain][position] = 1;
@@ -530,6 +534,7 @@ module scan_capture_tb;
     int failed_flops;
     int wrong_widths;
     int new_values;
+    int both_values;
     bit load;
 
     // all zeros and all ones, random fills, a write to every table entry, a table read and a
@@ -568,9 +573,11 @@ module scan_capture_tb;
     end
 
     new_values = 0;
+    both_values = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
         new_values += ever_changed[chain][position];
+        both_values += captured_zero[chain][position] && captured_one[chain][position];
         if (failed_in[chain][position] != "") begin
           $display("FAIL flop %s: chain %0d position %0d, %s, failed in patterns %s",
                    map.flop_name[chain][position], chain, position, first_fault[chain][position],
@@ -581,6 +588,7 @@ module scan_capture_tb;
     end
 
     $display("flops given a new value by a capture: %0d of %0d", new_values, FLOPS);
+    $display("flops that captured both 0 and 1: %0d of %0d", both_values, FLOPS);
     if (failed_flops == 0 && bad_patterns == 0 && wrong_widths == 0 && setup_faults == 0) begin
       $display("BENCH PASS");
     end else begin
