@@ -524,7 +524,8 @@ module scan_capture_tb;
       $display("pass pattern %0d: %s, %s, %0d flops, outputs and %0d SRAMs match, %0d flops changed by the capture",
                number, pattern.clock, describe(pattern), FLOPS, SRAMS, changed);
     end else begin
-      $display("FAIL pattern %0d: %s, %s, %0d of %0d flops differ (%0d unknown), %0d output or SRAM faults, %0d flops changed by the capture",
+      $display({"FAIL pattern %0d: %s, %s, %0d of %0d flops differ (%0d unknown), ",
+                "%0d output or SRAM faults, %0d flops changed by the capture"},
                number, pattern.clock, describe(pattern), wrong, FLOPS, unknown, side_faults[number], changed);
       bad_patterns++;
     end

@@ -37,8 +37,9 @@ for register, fault in FAULTS:
         source = "scan_capture_bad_low"
         added.append(f" sg13g2_tielo scan_capture_bad_tie (.L_LO({source}));")
     pins_text = text[start:stop]
-    spoiled, count = re.subn(r"\.D\(\s*(\\\S+ |[^()\s]+)\s*\)", lambda _: f".D({source}{' ' if source.startswith(chr(92)) else ''})",
-                             pins_text)
+    # an escaped net name keeps its closing space
+    net = source + " " if source.startswith("\\") else source
+    spoiled, count = re.subn(r"\.D\(\s*(\\\S+ |[^()\s]+)\s*\)", lambda _: f".D({net})", pins_text)
     if count != 1:
         sys.exit(f"spoil.py: no D pin found on {name}")
     edits.append((start, stop, spoiled))
