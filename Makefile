@@ -121,5 +121,6 @@ include flow/equiv.mk
 include flow/scan_check.mk
 include flow/clock_report.mk
 include flow/views.mk
+include scripts/fill_timing.mk
 include flow/docs.mk
 include formal/formal.mk
