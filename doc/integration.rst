@@ -571,7 +571,13 @@ Fill and density
 The block's GDS carries its own fill on Activ, Metal1 to Metal4 and
 TopMetal1, drawn on the kit's filler datatypes in the top cell (design
 plan, Fill). The database, the DEF and the extracted parasitics hold
-none of it, so the timing views leave its coupling out. Every filler
+none of it, so the timing views leave its coupling out. Timed with
+every filler as a grounded wire (``make fill-timing``, layout r19,
+``runs/fill_timing_r19.rst``), the worst setup slack at the slow corner
+is +0.435 ns against +0.809 ns without fill, and the worst hold slack at
+the fast corner +0.103 ns against +0.088 ns. The chip's own timing of
+the block should take the same margin of about 0.4 ns on setup, or time
+the block with the fill in its parasitics. Every filler
 stays 2.0 um inside the die edge. TopMetal1 fill needs 3.0 um to any
 TopMetal1, so the chip keeps its own TopMetal1 at least 1.0 um outside
 the block's edge. The abstract closes TopMetal1 between the supply
@@ -645,4 +651,5 @@ Open items
   are not timed in any sign-off mode.
 - The idle power figure includes random switching on the key inputs.
 - The fill is drawn in the GDS only: the timing views and the SPEF leave
-  out its coupling.
+  out its coupling, which costs about 0.4 ns of setup slack at the slow
+  corner and fails no path (Fill and density).
