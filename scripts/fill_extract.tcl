@@ -12,7 +12,8 @@ foreach {layer ohms} $::env(FILL_CUT_OHMS) {
 
 # fill as grounded wires
 # Extraction skips dbFill shapes but sees the special wires of a supply net, so every filler
-# becomes a box of one ROUTED special wire of VSS. Grounded fill bounds floating fill from above.
+# becomes a box of one ROUTED special wire of VSS. Grounded fill bounds the capacitance of
+# floating fill from above.
 if {$::env(FILL_SHAPES) ne ""} {
     set ground [$block findNet VSS]
     if {$ground eq "NULL"} {

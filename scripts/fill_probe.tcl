@@ -1,5 +1,5 @@
-# does extraction see fill in the database: fill of one window added as dbFill or as
-# supply wires of VSS, extracted as sign-off extracts
+# PROBE_MODE none, fill or vss: the fill of PROBE_WINDOW is left out, added as dbFill
+# shapes, or added as boxes of a special wire of VSS
 foreach lef $::env(PROBE_LEFS) {
     read_lef $lef
 }
