@@ -122,5 +122,6 @@ include flow/scan_check.mk
 include flow/scan_capture.mk
 include flow/clock_report.mk
 include flow/views.mk
+include scripts/fill_timing.mk
 include flow/docs.mk
 include formal/formal.mk
