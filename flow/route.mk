@@ -51,8 +51,8 @@ $(LAYOUT_DIR)/vtu_merged.gds: flow/gds.py $(LAYOUT_DIR)/vtu_final.odb
 		|| { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
 # fill in the GDS alone, in the top cell; the database holds none
-$(LAYOUT_DIR)/vtu_final.gds: flow/fill.py $(LAYOUT_DIR)/vtu_merged.gds
-	FILL_IN=$(LAYOUT_DIR)/vtu_merged.gds FILL_OUT=$@ \
+$(LAYOUT_DIR)/vtu_final.gds: flow/fill.py rules/reserved_tracks.tcl $(LAYOUT_DIR)/vtu_merged.gds
+	FILL_IN=$(LAYOUT_DIR)/vtu_merged.gds FILL_OUT=$@ FILL_TRACKS=rules/reserved_tracks.tcl \
 		klayout -b -r flow/fill.py > $(LAYOUT_DIR)/logs/fill.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/logs/fill.log; exit 1; }
 	cat $(LAYOUT_DIR)/logs/fill.log
