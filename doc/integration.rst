@@ -225,7 +225,8 @@ included.
 
 The clearance is the chip's minimum-width wire plus the minimum spacing,
 so a chip wire wider than 0.20 um on a reserved track breaks spacing to
-the block. The rules report of sign-off run 10 finds no block shape within
+the block. The block's Metal5 fill keeps 0.44 um from each track centre
+(Fill and density). The rules report of sign-off run 10 finds no block shape within
 0.31 um of any of the 1,255 track centres.
 
 Clocks
@@ -568,10 +569,12 @@ of these 1.5 mW should go. That estimate was not measured.
 Fill and density
 ----------------
 
-The block's GDS carries its own fill on Activ, Metal1 to Metal4 and
-TopMetal1, drawn on the kit's filler datatypes in the top cell (design
-plan, Fill). The database, the DEF and the extracted parasitics hold
-none of it, so the timing views leave its coupling out. Every filler
+The block's GDS carries its own fill on Activ, Metal1 to Metal5 and
+TopMetal1, in the top cell (design plan, Fill). It is drawn on the kit's
+filler datatypes, except on Metal5, where floating lines on the drawing
+datatype stand between the reserved tracks. The database, the DEF and
+the extracted parasitics hold none of it, so the timing views leave its
+coupling out. Every filler
 stays 2.0 um inside the die edge. TopMetal1 fill needs 3.0 um to any
 TopMetal1, so the chip keeps its own TopMetal1 at least 1.0 um outside
 the block's edge. The abstract closes TopMetal1 between the supply
@@ -607,7 +610,7 @@ straps for the same reason.
    * - Metal5
      - M5.j, 35%
      - 5.8%
-     - 5.8%, not filled
+     - 40.5% (``b33494b``)
    * - TopMetal1
      - TM1.c, 25%
      - 5.8%
@@ -617,27 +620,33 @@ straps for the same reason.
      - none
      - none, the chip's layer
 
-Metal5 cannot be filled inside the block. Between two reserved tracks
-only 0.64 um is left once the chip's 0.20 um wire on each and the 0.42 um
-filler spacing are kept, and a filler must be 1.0 um wide. The block's
-own Metal5 is 5.8%, and the chip's wires on the reserved tracks can add
-at most 11.9%, so both the global rule (M5.j) and the 800 x 800 um window
-rule (M5Fil.h) fail over the block whatever the chip does. The chip
-needs the foundry's waiver for Metal5 density over the block, or a
-reservation with room for fill between the tracks. TopMetal2 density
-(TM2.c) is met by the chip over the whole die.
+Metal5 is filled with one line, 0.80 um wide, along the middle of each
+band between two reserved tracks. The lines are floating metal on
+Metal5's drawing datatype, so they keep the drawing rules to the chip's
+wires: they stand 0.44 um from each reserved centre, 0.34 um from the
+edge of a 0.20 um chip wire, against the 0.24 um that the kit asks for
+beside a shape wider than 0.39 um (M5.e). A chip wire wider than 0.20 um
+or off the track's centre breaks spacing to the block's own wires first
+(Reserved Metal5 tracks). Over the block, Metal5 then reaches 40.5% (35%
+needed), and each 800 x 800 um window 31.5% to 46.1% (25% needed). With
+the chip's wires on all 1,255 reserved tracks, the block's area holds
+52.4% of Metal5 and at most 58.0% in a window, so the chip stays under
+the kit's maxima of 60% over the die (M5.k) and 75% in a window
+(M5Fil.k) unless its own Metal5 beside the block is denser. TopMetal2
+density (TM2.c) is met by the chip over the whole die.
 
-Sign-off's density deck on this GDS (the whole deck's runs on
-``c92788c``, ``runs/r19_fill.rst``) met every density rule of Activ,
-GatPoly, Metal1 to Metal4, TopMetal1 and the slits, in every 800 x 800
-um window as well as over the block, and gave markers only for M5.j,
-M5Fil.h and TM2.c.
+The Metal5 figures come from the kit's density deck, run on a copy of
+the GDS that holds its Metal5 alone, and from the fill stage's own count
+(``runs/m5_density.rst``). The whole deck has not been run on this GDS.
+Sign-off's density deck on the GDS without Metal5 fill (the whole deck's
+runs on ``c92788c``, ``runs/r19_fill.rst``) met every density rule of
+Activ, GatPoly, Metal1 to Metal4, TopMetal1 and the slits, in every
+800 x 800 um window as well as over the block, and the new fill leaves
+those layers unchanged.
 
 Open items
 ----------
 
-- Metal5 density fails over the block, since the reserved tracks leave
-  no room for fill (Fill and density).
 - The SRAMs are the kit's black boxes in DRC and LVS.
 - About 570 hold cells remain on scan links, where a chain passes from
   one leaf clock net to the next.

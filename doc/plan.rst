@@ -625,7 +625,7 @@ that (Activ 33.2%, Metal1 28.4%, Metal2 17.1%, Metal3 20.3%, Metal4
 20.1%, Metal5 5.8%, TopMetal1 5.8% on run r19), so fill is added.
 
 Fill is drawn in the GDS alone, on the kit's filler datatype of each
-layer, in the top cell, after the cells and SRAMs are merged
+layer but Metal5 (below), in the top cell, after the cells and SRAMs are merged
 (``flow/fill.py``). The database holds none, so extraction and every
 timing figure leave it out. Metal fill keeps 0.45 um from every wire,
 pin and via landing of its layer, just over the rule's 0.42 um, and
@@ -652,7 +652,12 @@ alone left one densely routed window under 25% on Metal2 to Metal4
    * - TopMetal1
      - 8.0 um squares, 3.0 um apart
      - the supply straps by 3.0 um
-   * - Metal5, TopMetal2
+   * - Metal5
+     - lines 0.80 um wide along the middle of each band between reserved
+       tracks, on the drawing datatype
+     - Metal5, Via4 and TopVia1 of the block by 0.24 um, Metal5 over
+       10 um wide by 0.60 um, the chip's wires by 0.34 um
+   * - TopMetal2
      - none
      -
 
@@ -663,13 +668,33 @@ rows are full of cells and their plain fill cells carry no Activ.
 Every filler stays 2.0 um inside the die edge (3.0 um on TopMetal1), so
 the chip's own shapes outside the block keep their spacing.
 
-Metal5 gets no fill. Between two reserved tracks there are 1.68 um, and
-a filler must keep 0.42 um from the chip's 0.20 um wire on each, which
-leaves 0.64 um against the filler's minimum width of 1.0 um. Metal5
-therefore stays at the block's own 5.8% with up to 11.9% more from the
-chip's wires on the reserved tracks, under both the global minimum (M5.j)
-and the window minimum (M5Fil.h). The two rules cannot be met inside the
-block while every fourth track is reserved, and they stay open.
+Metal5 cannot take the kit's filler. Between two reserved tracks there
+are 1.68 um, and a filler of the minimum 1.0 um width with 0.42 um to the
+chip's 0.20 um wire on each side needs 2.04 um. Metal5 is therefore
+filled on its drawing datatype, which follows the drawing rules: 0.20 um
+width, 0.21 um spacing, 0.24 um where one of two shapes is wider than
+0.39 um and they run side by side for more than 1.0 um (M5.e), 0.60 um
+where one is wider than 10 um (M5.f), and 0.144 um2 of area (M5.d). The
+fill is one floating line along the middle of each band, 0.84 um from
+both reserved centres. It connects to nothing.
+
+The line's width w is bounded on both sides. A line wider than 0.39 um
+must keep 0.24 um from the chip's wire, so 0.84 - w/2 - 0.10 >= 0.24 and
+w is at most 1.00 um. The chip's wires on the reserved tracks add 11.9%
+to Metal5 (0.20 of every 1.68 um), and the sum must stay under the kit's
+maximum of 60% over the die (M5.k) and 75% in any window (M5Fil.k), so
+a line of 1.00 um (59.5% of a free band) is too wide. The line is cut
+back 0.24 um from every shape of the block's own Metal5, which costs
+about a quarter of it, and what is left must still reach 35% over the
+block. A width of 0.80 um gives 47.6% of a free band, and on run r19
+40.5% over the block, 31.5% in the emptiest 800 x 800 um window and
+46.1% in the fullest; with the chip's wires added, 52.4% and at most
+58.0% (``runs/m5_density.rst``). The line then keeps 0.34 um from the
+chip's wire and starts 0.13 um outside the reserved clearance. Pieces
+narrower than 0.20 um or under 0.144 um2 are dropped, and the fill stage
+stops if a line or any of the block's Metal5 reaches into a reserved
+track's clearance.
+
 TopMetal2 is left to the chip (TM2.c).
 
 The abstract closes TopMetal1 between the supply straps, since the fill

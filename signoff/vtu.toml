@@ -1,9 +1,10 @@
 include = ["signoff/vtu.limits.toml", "signoff/power_sources.toml", "signoff/vtu_common.toml"]
 
 # The extra rules of the kit's deck are left out of the main run, as a release run of over
-# 10,000 cells leaves them out. Density is left out too, because Metal5 cannot meet it
-# inside the block while every fourth track is reserved (signoff/pending).
-# signoff/vtu_drc_full.toml runs both on the same layout.
+# 10,000 cells leaves them out. Density is left out too, because TopMetal2 is the chip's
+# layer and its rule (TM2.c) cannot be met inside the block (signoff/pending), and because
+# the density part adds about 45 minutes. signoff/vtu_drc_full.toml runs both on the same
+# layout.
 [decks]
 extra_rules = false
 
