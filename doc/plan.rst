@@ -519,6 +519,13 @@ straps of each net per SRAM, and seventeen give a margin of four. The
 sign-off drop check at the workload's power decides against the limit of
 3% per rail.
 
+Metal5 straps over the rows were tried, 0.80 um wide along the bands
+where rail stacks land, one of each net every 30.24 um. They took 7.9%
+of Metal5's routing resources, lowered the worst drop from 1.388 to
+1.351 mV, and cost 66 ps of setup slack at the slow corner in the
+flow's own timing, so the grid keeps Metal5 over the SRAMs only
+(``runs/m5_density.rst``).
+
 Clock tree
 ----------
 

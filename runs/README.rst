@@ -440,6 +440,26 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,344,831 (sign-off)
+   * - r19 with Metal5 fill
+     - b33494b
+     - GDS of r19 with Metal5 fill lines; sign-off's drc and lvs (``--only drc,lvs``): drc pass (590 rules, 0 markers), lvs pass (10 of 10 items), 2,215 s; the kit's density deck on the GDS's Metal5 gives 40.53% and no Metal5 marker (``runs/m5_density.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Metal5 straps, trial
+     - b33494b with Metal5 straps in the grid, not kept
+     - routed database from 3_pdn on; sign-off's ir check 1.351 mV; slow setup 66 ps worse than r19 in the flow's timing (``runs/m5_density.rst``)
+     - +0.393 (routed estimate)
+     - 0.000
+     - +1.22
+     - met at the flow's fast corner
+     - 1 track
+     - 0
+     - 
 
 Sign-off of r18
 ---------------
