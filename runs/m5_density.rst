@@ -54,9 +54,10 @@ none within 0.24 um of each other or of the block's Metal5, none within
 .. image:: img/m5_fill.png
 
 Metal5 of the block (blue) and the fill lines (red), 24 x 16 um from
-(1500, 600), drawn by ``scripts/fill_picture.py`` with ``PIC_LAYER=67``
-from a copy of that part of the GDS in which the lines were moved to
-datatype 22 for their colour. The open strips between the lines are the
+(1500, 600), drawn by ``scripts/fill_picture.py`` (``PIC_GDS`` the
+filled GDS, ``PIC_BEFORE`` the merged GDS, ``PIC_BOX=1500,600,24,16``,
+``PIC_LAYER=67``), which moves what the filled GDS adds on Metal5 to
+datatype 22 for its colour. The open strips between the lines are the
 reserved tracks' clearances. Two rail stacks land in the middle of their
 bands and the lines stop short of them. Where a signal wire takes a
 track of a band, the line of that band gives way.

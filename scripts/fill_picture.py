@@ -1,4 +1,5 @@
 import os
+import tempfile
 
 import pya
 
@@ -9,8 +10,31 @@ out = os.environ['PIC_OUT']
 x, y, width, height = (float(value) for value in os.environ['PIC_BOX'].split(','))
 layer = int(os.environ['PIC_LAYER'])
 
+# Fill on the drawing datatype (Metal5) is told from the wires by PIC_BEFORE, the GDS
+# before fill: what the layer has beyond it is moved to the filler datatype for its colour.
+before = os.environ.get('PIC_BEFORE')
+if before:
+    shapes = []
+    for path in (gds, before):
+        source = pya.Layout()
+        source.read(path)
+        source_top = source.top_cell()
+        box = pya.DBox(x - 5, y - 5, x + width + 5, y + height + 5).to_itype(source.dbu)
+        index = source.find_layer(layer, 0)
+        shapes.append(pya.Region(source_top.begin_shapes_rec_touching(index, box)) & pya.Region(box))
+    part = pya.Layout()
+    part.dbu = source.dbu
+    part_top = part.create_cell(source_top.name)
+    part_top.shapes(part.layer(layer, 0)).insert(shapes[1])
+    part_top.shapes(part.layer(layer, 22)).insert(shapes[0] - shapes[1])
+    gds = os.path.join(tempfile.mkdtemp(prefix='fill_picture.'), 'part.gds')
+    part.write(gds)
+
 view = pya.LayoutView()
 view.load_layout(gds, 0)
+if before:
+    os.remove(gds)
+    os.rmdir(os.path.dirname(gds))
 view.max_hier()
 view.load_layer_props(os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2', 'libs.tech', 'klayout', 'tech', 'sg13g2.lyp'))
 
