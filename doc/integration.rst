@@ -630,9 +630,10 @@ or off the track's centre breaks spacing to the block's own wires first
 (Reserved Metal5 tracks). Over the block, Metal5 then reaches 40.5% (35%
 needed), and each 800 x 800 um window 31.5% to 46.1% (25% needed). With
 the chip's wires on all 1,255 reserved tracks, the block's area holds
-52.4% of Metal5 and at most 58.0% in a window, so the chip stays under
-the kit's maxima of 60% over the die (M5.k) and 75% in a window
-(M5Fil.k) unless its own Metal5 beside the block is denser. TopMetal2
+52.4% of Metal5 and at most 58.0% in a window. The block therefore keeps
+the chip under the kit's maxima of 60% over the die (M5.k) and 75% in a
+window (M5Fil.k), as long as the chip's own Metal5 beside the block stays
+under them too. TopMetal2
 density (TM2.c) is met by the chip over the whole die.
 
 The Metal5 figures come from the kit's density deck, run on a copy of
