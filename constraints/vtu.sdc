@@ -1,5 +1,5 @@
-if {![info exists sdc_mode] || $sdc_mode ni {func shift}} {
-    error "vtu.sdc: set sdc_mode to func or shift before sourcing it"
+if {![info exists sdc_mode] || $sdc_mode ni {func shift capture}} {
+    error "vtu.sdc: set sdc_mode to func, shift or capture before sourcing it"
 }
 
 # clocks
@@ -29,7 +29,7 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     # reset synchronizers are in use in functional operation
     set_case_analysis 0 [get_ports scan_mode]
-} else {
+} elseif {$sdc_mode eq "shift"} {
     # scan shift: scan flops take scan_in and every clock gate is open
     set_case_analysis 1 [get_ports scan_en]
     # scan shift: the reset synchronizers pass the reset pins through
@@ -37,6 +37,12 @@ if {$sdc_mode eq "func"} {
     # The tester holds both resets inactive while the chains shift. With the synchronizers
     # bypassed, a reset pin would otherwise reach the bus outputs through the AHB state.
     set_case_analysis 1 [get_ports {core_rst_n hresetn}]
+} else {
+    # stuck-at capture: the reset synchronizers pass the reset pins through
+    set_case_analysis 1 [get_ports scan_mode]
+    # scan_en is left free, so that shift paths, capture paths through the clock gates as
+    # their enables set them, and scan_en itself to every scan select and test enable are
+    # all timed
 }
 
 # drivers and loads
@@ -104,10 +110,21 @@ set_output_delay {*}$ahb_edge -min 0.0 [get_ports {scan_out[15]}]
 # paths, so that a crossing is held to a delay and never to the phase of two unrelated clocks.
 set crossing_ns 8.0
 
-# core_rst_n is asynchronous to both clocks, so every path from it is bounded
-set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports core_rst_n]
-# no clock edge to hold against on an asynchronous reset pin
-set_false_path -hold -from [get_ports core_rst_n]
+if {$sdc_mode eq "capture"} {
+    # With the synchronizers bypassed, the tester drives both reset pins as inputs of its
+    # own cycle, so they are timed to every register they reach, recovery and removal
+    # included. Like scan_en they reach both domains, and like scan_en they count from
+    # core_clk: its registers take the clock later than those of hclk, so a change that
+    # is safe for them is safe for the hclk registers too.
+    set reset_pins [get_ports {core_rst_n hresetn}]
+    set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $reset_pins
+    set_input_delay {*}$core_edge -min 0.0 $reset_pins
+} else {
+    # core_rst_n is asynchronous to both clocks, so every path from it is bounded
+    set_max_delay $crossing_ns -ignore_clock_latency -from [get_ports core_rst_n]
+    # no clock edge to hold against on an asynchronous reset pin
+    set_false_path -hold -from [get_ports core_rst_n]
+}
 
 if {$sdc_mode eq "func"} {
     # hresetn is released on an hclk edge, so it is timed as an AHB input inside its own domain

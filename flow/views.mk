@@ -3,7 +3,7 @@ VIEWS_DIR      ?= build/views
 VIEWS_THREADS  := 4
 VIEWS_DB       := $(LAYOUT_DIR)/vtu_final.odb
 VIEWS_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_MODES    := func shift
+VIEWS_MODES    := func shift capture
 VIEWS_RC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Sign-off extracts once and scales each corner's capacitance by these factors (the C_UNIT of

@@ -25,16 +25,16 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.30]
 
-# clocks, scan shift at 25 MHz
+# clocks, scan shift and stuck-at capture at 25 MHz
 [[timing.clock]]
 name = ["core_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = ["hclk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.30]
 
@@ -56,7 +56,7 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# scan ports in every mode, and all other ports in shift
+# scan ports in every mode, and all other ports in shift and capture
 [[timing.port]]
 name = ["scan_*"]
 input_pct = [0.0, 25.0]
@@ -64,7 +64,7 @@ output_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 

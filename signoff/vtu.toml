@@ -33,6 +33,10 @@ built = "build/views/vtu_func.sdc"
 committed = "views/vtu_shift.sdc"
 built = "build/views/vtu_shift.sdc"
 
+[[rebuilt]]
+committed = "views/vtu_capture.sdc"
+built = "build/views/vtu_capture.sdc"
+
 # the activity for power and drop
 [power]
 workload = "test=workload,seed=1"

@@ -18,6 +18,10 @@ sdc = ["constraints/vtu_func.sdc"]
 name = "shift"
 sdc = ["constraints/vtu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/vtu_capture.sdc"]
+
 # The bus reset is released on an hclk edge, so it takes the budget of the other AHB inputs.
 [[timing.port]]
 name = ["hresetn"]
@@ -78,3 +82,13 @@ scheme = "qualified"
 from = ["u_rsp_fifo.g_entry*.data_q"]
 gated_by = ["u_rsp_fifo.u_wptr_sync.stage2_q"]
 reason = "response queue entries are read through a mux that the read pointer selects, and the read pointer advances only up to the synchronized write pointer"
+
+# In capture the reset synchronizers are bypassed and both reset pins are test inputs. The
+# tester drives them, like scan_en, in its 40 ns cycle against core_clk, and the SDC of the
+# mode times their paths to the hclk registers as synchronous paths, because the tester
+# gives both clocks the same edges at 25 MHz.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "hresetn"]
+reason = "capture bypasses the reset synchronizers; the tester drives both reset pins in its own cycle against core_clk, and the capture SDC times them to the hclk registers as synchronous paths of the same 40 ns tester cycle"
