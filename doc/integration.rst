@@ -43,9 +43,9 @@ its checks cover, is given in the Hand-off views of vtu
      - yes
      - slow, typical and fast, mode ``func``
    * - constraints
-     - ``vtu_func.sdc``, ``vtu_shift.sdc``
+     - ``vtu_func.sdc``, ``vtu_shift.sdc``, ``vtu_capture.sdc``
      - yes
-     - ``func`` and ``shift``
+     - ``func``, ``shift`` and ``capture``
    * - logical netlist, without fill and antenna cells
      - ``vtu.v``
      - no
@@ -348,19 +348,23 @@ Every input is driven by a ``sg13g2_buf_4`` and every output drives
      - 25% of the period / 0.0
    * - ``scan_en``, ``scan_mode``
      - ``core_clk``
-     - 25% of the period / 0.0, but held constant in each mode
+     - 25% of the period / 0.0; held constant in ``func`` and ``shift``, ``scan_mode`` also in ``capture``
      -
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
      - 25% of the period / 0.0
      - 25% of the period / 0.0
-   * - every port in mode ``shift``
+   * - every port in modes ``shift`` and ``capture``
      - both, 40 ns
      - 10.0 / 0.0
      - 10.0 / 0.0
+   * - ``core_rst_n``, ``hresetn`` in mode ``capture``
+     - ``core_clk``, 40 ns
+     - 10.0 / 0.0, to the registers of both domains
+     -
    * - ``core_rst_n``
      - none
-     - asynchronous, bounded inside the block to 8.0 ns
+     - asynchronous in ``func``, bounded inside the block to 8.0 ns
      -
 
 Sign-off run 10 meets every budget at every corner, with a worst setup
@@ -480,11 +484,34 @@ shift. While ``scan_en`` is high every clock gate is open. A full load
 takes 1,584 shift cycles (63.4 us at 25 MHz), and the 354 bits of chain
 15 go in with the last 354 of them.
 
-Only the modes ``func`` and ``shift`` are timed in sign-off, and each
-holds ``scan_en`` and ``scan_mode`` constant. Neither their transitions
-nor capture is timed, so sign-off does not say how long ``scan_en`` needs
-to reach every scan flop and clock gate, and the tester should change it
-with the clocks stopped.
+Capture follows each load. The tester lowers ``scan_en`` within 10 ns
+after the last shift edge, gives one capture pulse one period (40 ns)
+after that edge, on ``core_clk`` alone or on ``hclk`` alone with the
+other clock held low, and raises ``scan_en`` again within 10 ns after the
+capture edge. The next load, which unloads the captured values, starts
+one period after the capture edge. Both reset pins may be driven in a
+capture cycle too, as test inputs with the same 10 ns budget, because
+``scan_mode`` takes them straight to the registers.
+
+Sign-off times three modes: ``func``, ``shift``, in which ``scan_en`` and
+the reset pins are held high, and ``capture``, in which only
+``scan_mode`` is held. In ``capture`` the shift paths, the functional
+paths through the clock gates as their enables set them, ``scan_en`` to
+every scan select and clock-gate test enable, and the reset pins to every
+register they reach (recovery and removal) are all timed against the
+40 ns cycle, counting from the mean ``core_clk`` arrival. ``scan_en``
+and the reset pins count from ``core_clk`` in both domains, since the
+``core_clk`` registers take their clock later than those of ``hclk``
+(the queue crossings keep the scheme of ``func``). At the slow corner
+``scan_en`` reaches the last clock-gate test enable 3.1 ns after the pin
+and the last scan select 3.3 ns after it, so with its 10 ns budget it
+leaves 24.9 ns of setup slack at 25 MHz (a ``report_checks`` through
+``scan_en`` on the parasitics of sign-off run capture3 below). The
+tightest check of the mode is the removal of ``core_rst_n`` at the reset
+synchronizer of ``core_clk``, +0.062 ns at the fast corner.
+``scan_mode`` changes only with the clocks stopped, since no mode times
+its transition.
+
 ``make scan-shift`` shifted a stream through all 16 chains of the final
 netlist in sign-off run 10.
 ``make scan-capture`` loads every chain of the r19 netlist, gives one

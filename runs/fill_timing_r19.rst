@@ -333,3 +333,55 @@ What is modelled
   run with fill.
 - The probe window is one of about 700 of its size on the die, and only
   ``dbFill`` and special wires of VSS were tried as forms of fill.
+
+With the Metal5 lines
+---------------------
+
+The fill stage later gained floating Metal5 lines on the drawing datatype
+between the reserved tracks (``runs/m5_density.rst``). ``make -j2
+fill-timing`` ran again on that GDS (layout r19, the fill of ``b33494b``,
+in the main build at ``eface74``) and took 581 s, with no step over
+1.46 GB. It read 41,303 Metal5 rectangles of 2.46 mm2 beside the fill of
+the other layers.
+
+.. list-table:: Worst slack of mode func with and without the fill, Metal5 lines included
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Without fill (ns)
+     - With fill (ns)
+     - Failing endpoints with fill
+   * - slow
+     - setup
+     - +0.809
+     - +0.351
+     - 0
+   * - slow
+     - hold
+     - +0.293
+     - +0.282
+     - 0
+   * - fast
+     - setup
+     - +2.283
+     - +2.229
+     - 0
+   * - fast
+     - hold
+     - +0.088
+     - +0.081
+     - 0
+
+The total capacitance grows by 13.3% (1,499.5 to 1,698.4 pF), and 35,007
+nets grow by more than 10%. The two SRAM clock branches grow most,
+``clk_sram_east_net`` from 153.9 to 297.7 fF and ``clk_sram_west_net``
+from 152.9 to 294.6 fF, since they run on Metal5 beside the new lines.
+The worst setup path is still the ingress table command read-back into
+``u_ig.u_tcmd.rsp_rdata[21]``, and the worst hold endpoint at the fast
+corner is ``u_eg.u_tcmd.lane_select[1]`` (scan input, +0.081 ns). The
+fill is grounded here, which bounds floating lines from above. Modes
+``shift`` and ``capture`` were not timed with fill. Their setup slack
+without fill is at least 6.5 ns, but their hold and removal margins with
+fill are not known (the tightest without fill, the removal of
+``core_rst_n`` in ``capture``, is +0.062 ns at the fast corner).
