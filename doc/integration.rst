@@ -505,8 +505,9 @@ and the reset pins count from ``core_clk`` in both domains, since the
 (the queue crossings keep the scheme of ``func``). At the slow corner
 ``scan_en`` reaches the last clock-gate test enable 3.1 ns after the pin
 and the last scan select 3.3 ns after it, so with its 10 ns budget it
-leaves 24.9 ns of setup slack at 25 MHz (a ``report_checks`` through
-``scan_en`` on the parasitics of sign-off run capture3 below). The
+leaves 24.9 ns of setup slack at 25 MHz (``report_checks`` through ``scan_en``,
+run by hand with the capture SDC of ``61f7b0e`` on sign-off's
+slow-corner parasitics of r19, outside the flow). The
 tightest check of the mode is the removal of ``core_rst_n`` at the reset
 synchronizer of ``core_clk``, +0.062 ns at the fast corner.
 ``scan_mode`` changes only with the clocks stopped, since no mode times
@@ -635,12 +636,12 @@ filler datatypes, except on Metal5, where floating lines on the drawing
 datatype stand between the reserved tracks. The database, the DEF and
 the extracted parasitics hold none of it, so the timing views leave its
 coupling out. Timed with every filler as a grounded wire (``make
-fill-timing``, layout r19 before the Metal5 lines, ``runs/fill_timing_r19.rst``),
-the worst setup slack at the slow corner is +0.435 ns against +0.809 ns
-without fill, and the worst hold slack at the fast corner +0.103 ns
-against +0.088 ns. The chip's own timing of the block should take the
-same margin of about 0.4 ns on setup, or time the block with the fill in
-its parasitics. Every filler
+fill-timing`` on r19 with the Metal5 lines, ``runs/fill_timing_r19.rst``),
+the worst setup slack of mode ``func`` at the slow corner is +0.351 ns
+against +0.809 ns without fill, and the worst hold slack at the fast
+corner +0.081 ns against +0.088 ns. The chip's own timing of the block
+should take a margin of about 0.5 ns on setup, or time the block with
+the fill in its parasitics. Every filler
 stays 2.0 um inside the die edge. TopMetal1 fill needs 3.0 um to any
 TopMetal1, so the chip keeps its own TopMetal1 at least 1.0 um outside
 the block's edge. The abstract closes TopMetal1 between the supply
@@ -717,8 +718,10 @@ Open items
 - The SRAMs are the kit's black boxes in DRC and LVS.
 - About 570 hold cells remain on scan links, where a chain passes from
   one leaf clock net to the next.
-- Capture in scan, and the transitions of ``scan_en`` and ``scan_mode``,
-  are not timed in any sign-off mode.
+- The transition of ``scan_mode`` is not timed in any mode, so it must
+  change with the clocks stopped. At-speed (transition) capture is not
+  timed or tested.
 - The fill is drawn in the GDS only: the timing views and the SPEF leave
-  out its coupling, which costs about 0.4 ns of setup slack at the slow
-  corner and fails no path (Fill and density).
+  out its coupling, which costs about 0.46 ns of setup slack at the slow
+  corner in mode ``func`` and fails no path (Fill and density).
+- TopMetal2 density (TM2.c) is the chip's to meet over the whole die.
