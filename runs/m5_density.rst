@@ -224,13 +224,35 @@ Runs
    * - sign-off's ir on r19 and on the trial
      - 1,618 s and 1,677 s
 
+Density in sign-off
+-------------------
+
+``signoff run signoff/vtu_density.toml --only drc --out
+build/signoff/density16`` ran sign-off's drc with the kit's main rules
+and density rules (extra rules off) on the GDS of ``eface74`` in the main
+build, the same fill as above, beside sign-off run 16. It ended OPEN after
+2,754 s, with the GDS held to the database, 590 rules and density run,
+and one marker only, TM2.c, which its pending row keeps open as the
+chip's layer. Its density report::
+
+    Activ      Density % = 35.99%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 22.80%  [Min = 15.00%]
+    Metal1     Density % = 48.05%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 42.07%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 39.61%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 45.08%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 40.53%  [Min = 35.00%,  Max = 60.00%]
+
+Sign-off run 16 (``make signoff SIGNOFF_ARGS=--record`` from a clean clone
+of ``eface74``) rebuilt the same GDS and passed drc and lvs with it.
+
 Not run
 -------
 
-The kit's whole deck (main rules, extra rules and density) was not run
-on the new GDS. It is ``signoff run signoff/vtu_drc_full.toml --only drc
---out build/signoff/drcfull_m5`` after ``make gds``, and takes about
-2.8 h. Until it has run, the Metal5 density figures rest on the kit's
-density deck alone, and the minimum area of Metal5 (M5.d, an extra rule)
-on the count above. No whole sign-off run has been made on this GDS.
-TopMetal2 density (TM2.c) stays open as the chip's layer.
+The kit's extra rules were not run on the new GDS. The whole deck is
+``signoff run signoff/vtu_drc_full.toml --only drc --out
+build/signoff/drcfull_m5`` after ``make gds``, and takes about 2.8 h.
+Until it has run, the minimum area of Metal5 (M5.d, an extra rule) rests
+on the count above. TopMetal2 density (TM2.c) stays open as the chip's
+layer, and density stays out of ``signoff/vtu.toml`` for that reason,
+since a release run allows nothing open.
