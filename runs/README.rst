@@ -460,6 +460,46 @@ ideal and wires are estimated from the placement.
      - 1 track
      - 0
      - 
+   * - capture mode, timing alone
+     - 61f7b0e (main build, r19)
+     - ``signoff run --only sdc,constrained,exceptions,slack,crossings`` in three rounds: reset pins and scan_en against both clocks failed removal and hold across the clocks (-1.164 ns), false paths across them left crossings unbounded, then core_clk alone for the test pins and a capture crossing entry: all pass, worst removal +0.062 ns fast
+     - +0.809 (sign-off)
+     - 0.000
+     - +5.752
+     - +0.062 ns (removal, capture, fast)
+     - 
+     - 
+     - 
+   * - fill timing with the Metal5 lines
+     - eface74 (main build)
+     - ``make -j2 fill-timing``, 581 s: func with every filler as a grounded wire, setup slow +0.351 ns, hold fast +0.081 ns, no failing endpoint (``runs/fill_timing_r19.rst``)
+     - +0.351 (with fill)
+     - 0.000
+     - 
+     - +0.081 ns (with fill, fast)
+     - 
+     - 
+     - 
+   * - main and density rules
+     - eface74 (main build)
+     - ``signoff run signoff/vtu_density.toml --only drc``, 2,754 s beside sign-off run 16: OPEN, only TM2.c (pending, the chip's layer); Metal5 40.53% (``runs/m5_density.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - sign-off run 16
+     - eface74
+     - make signoff SIGNOFF_ARGS=--record from a clean clone, r19 with the Metal5 lines, modes func, shift and capture: SIGNOFF PASS in 30 checks, every own check passing, record renewed, 3,590 s
+     - +0.809 (sign-off)
+     - 0.000
+     - +5.752
+     - +0.062 ns (sign-off, removal in capture, fast)
+     - 0
+     - 0
+     - 2,344,831 (sign-off)
 
 Sign-off of r18
 ---------------
