@@ -367,9 +367,10 @@ Every input is driven by a ``sg13g2_buf_4`` and every output drives
      - asynchronous in ``func``, bounded inside the block to 8.0 ns
      -
 
-Sign-off run 10 meets every budget at every corner, with a worst setup
-slack of +0.809 ns (slow, ``core_clk``) and a worst hold slack of
-+0.088 ns (fast). The worst slow-corner setup slack from the key inputs
+Sign-off run 16 (release 1.1) meets every budget at every corner and in
+every mode, with a worst setup slack of +0.809 ns (slow, ``core_clk``,
+``func``), a worst hold slack of +0.088 ns (fast) and a worst removal
+slack of +0.062 ns (fast, ``core_rst_n`` in ``capture``). The worst slow-corner setup slack from the key inputs
 is +1.974 ns, to the action outputs +3.025 ns and at the AHB ports
 +1.353 ns (``make slack-groups`` in the same run).
 
