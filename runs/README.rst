@@ -500,6 +500,16 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,344,831 (sign-off)
+   * - sign-off run 17, release 1.1
+     - 62180f4
+     - make signoff SIGNOFF_ARGS=--release from a clean clone: SIGNOFF PASS in 31 checks under the release bars, the record compared, every own check passing, 3,403 s (``runs/release_1.1.rst``)
+     - +0.809 (sign-off)
+     - 0.000
+     - +5.752
+     - +0.062 ns (sign-off, removal in capture, fast)
+     - 0
+     - 0
+     - 2,344,831 (sign-off)
 
 Sign-off of r18
 ---------------
