@@ -510,6 +510,16 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 2,344,831 (sign-off)
+   * - CI rehearsal 10
+     - 898b57f
+     - .ci/run from a clean clone with an empty home folder, scan-capture and scan-capture-bad included: exit 0, 2,687 s
+     - met (sign-off)
+     - 0.000
+     - met
+     - met (sign-off)
+     - 0
+     - 0
+     - 
 
 Sign-off of r18
 ---------------

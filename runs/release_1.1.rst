@@ -163,6 +163,14 @@ The pictures show the release layout: the routed clock wires of r19 over
 the placed cells (``make layout-picture-clock``), and a window of the
 Metal5 fill lines between the reserved tracks (``runs/m5_density.rst``).
 
+CI rehearsal 10, ``.ci/run`` from a clean clone of ``898b57f`` (the
+release run's record, documents only after the release commit) with an
+empty home folder, exited 0 after 2,687 s. It ran the scan capture
+check and its failing copy among the others::
+
+    scan-capture: 24101 flops match the RTL in 137 patterns (124 core_clk, 13 hclk), 24100 took a new value and 24101 captured both 0 and 1, in 62 s
+    scan-capture-bad: failed as expected on 2 flops (ahb_srst_n$_DFF_P_ u_ig.key_s4[59]$_DFF_P_) in 137 patterns, in 78 s
+
 Post-route rules report
 -----------------------
 
