@@ -394,7 +394,7 @@ Resets
 
 Both resets are active low and each must stay low for at least 32 cycles
 of its own clock. ``core_rst_n`` is asynchronous and is synchronized in
-the block. ``hresetn`` may fall at any time and must rise on an ``hclk``
+the block, and may fall again at any time after it rises. ``hresetn`` may fall at any time and must rise on an ``hclk``
 edge, from a register of the chip's ``hclk`` domain, within the input
 budget of 5.0 ns. The two resets must not move in opposite directions
 within 2 ns of each other.
@@ -413,8 +413,10 @@ After that, each domain may be reset alone.
      - Action outputs go low at once. Keys are ignored. The flop tables and
        staging buffers are cleared, and the SRAM tables keep their
        contents. Queued commands are discarded.
-     - From the third ``hclk`` edge after the fall, accesses to core
-       registers end with ERROR, and ``STATUS`` bit 0 reads 1.
+     - From the third ``hclk`` edge after the fall to the fourth after the
+       rise, accesses to core registers end with ERROR and ``STATUS`` bit 0
+       reads 1; an access at the first or second edge after the fall ends
+       with OKAY or ERROR (Lutetium-VTU interface, Clocks and resets).
    * - ``hresetn`` alone
      - Lookups go on. Queued commands and those waiting for a slot are
        discarded, a command already in a pipeline completes, and the
@@ -428,8 +430,9 @@ After ``core_rst_n`` rises between ``core_clk`` edges ``E0`` and ``E1``,
 the first key accepted is the one sampled at edge ``E5``, and the AHB
 domain accepts core register accesses from the fifth ``hclk`` edge. After
 ``hresetn`` rises at edge ``H1``, an address phase is taken at ``H1``, and
-a core register access is queued no earlier than ``H9``, with wait states
-until then (Lutetium-VTU interface, Clocks and resets).
+a core register access with its address phase at ``H1`` to ``H8`` waits
+until edge ``H9``, where a write completes and a read is queued
+(Lutetium-VTU interface, Clocks and resets).
 
 Scan
 ----
@@ -476,7 +479,7 @@ The tester drives both clocks at 40 ns (25 MHz) in scan.
    * - capture
      - 1
      - 0
-     - both held high
+     - both held high or driven as test inputs
 
 ``scan_mode`` is raised before the first shift and stays high for the
 whole test. While it is high the reset synchronizers pass the reset pins

@@ -207,7 +207,8 @@ The tree walk
 ~~~~~~~~~~~~~
 
 A field selector is 11 bits: an offset ``off = sel[7:0]`` and a width
-``w = sel[10:8]``, where a width of 7 acts as 6. The field is
+``w = sel[10:8]``, where a width of 7 acts as 6. A width of 0 gives a
+field of 0. The field is
 ``key[off+w-1:off]``, and key bits above 151 read zero. A cut of two
 selectors gives the 6-bit value ``cut = ((f0 << w1) | f1) mod 64``, where
 ``f0`` and ``f1`` are the fields of the first and second selector and
@@ -444,20 +445,29 @@ Every access to a register of the ``core_clk`` domain (all but
 ``STATUS``) becomes a command that crosses into the core domain through a
 queue of four. A write is posted: it completes on the bus with OKAY in its
 first data-phase cycle unless the path into the core is full, in which case
-wait states are inserted until there is room. While the pipelines take no
-commands, seven posted writes complete at once (one in the slave's command
-register, four in the queue, one in the command router and one waiting in
-a pipeline), and the eighth waits. A read inserts wait states until its data
-return. A write to a staged word does not wait for a lookup slot.
+wait states are inserted until there is room. Back to back from an empty
+path, the sixth or seventh write can take one wait state, because the
+slave sees an entry freed from the queue only after the pointer has
+crossed back. While the pipelines take no commands, seven posted writes of
+one direction complete at once (one in the slave's command register, four
+in the queue, one in the command router and one waiting in a pipeline),
+and the eighth waits. With commands of both directions and both pipelines
+blocked, one more waits in the other pipeline, so eight complete. A read
+inserts wait states until its data return. A write to a staged word does
+not wait for a lookup slot.
 
 A commit, a write of a narrow register and every read is carried out in a
 cycle in which no key enters the pipeline of its direction. The command
 takes that empty key slot and travels down the pipeline with it, reading or
 writing its table at the stage where lookups read that table. Commands of
-one direction are carried out one at a time and in order. A command waits
-as long as its direction's keys arrive in every cycle. The next command in
-the queue waits behind it, also when it is for the other direction. The
-parser's 95.2 Mpps leave at least 23% of the cycles without a key.
+one direction are carried out one at a time and in order. A commit,
+narrow write or read that has reached its pipeline takes the first cycle
+without a key of its direction, and waits as long as its direction's keys
+arrive in every cycle. A later command of the same direction waits behind
+it in the command router, and every command behind that one waits too. A
+command of the other direction that reaches the command router before
+that one can pass the waiting command. The parser's 95.2 Mpps leave at
+least 23% of the cycles without a key.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -535,7 +545,8 @@ of either domain.
 Each reset must stay low for at least 32 cycles of its own clock. That
 covers the synchronizers of both domains, the flush of both queues and the
 last command in a pipeline (11 cycles), so that no read response from
-before an AHB reset outlives it. ``core_rst_n`` is asynchronous.
+before an AHB reset outlives it. ``core_rst_n`` may fall again at any time
+after it rises, and is asynchronous.
 ``hresetn`` may fall at any time and rises synchronously to ``hclk``, as
 AHB-Lite defines. The two reset inputs must not move in opposite directions
 within 2 ns of each other, because their overlap clears the queue pointers.
@@ -555,9 +566,15 @@ within 2 ns of each other, because their overlap clears the queue pointers.
        reset falls holds either its old or its new value, never a mix.
        Queued commands are discarded.
      - From the third ``hclk`` edge after ``core_rst_n`` falls, a waiting
-       read or write ends with ERROR, and new accesses to core registers get
-       ERROR. ``STATUS`` bit 0 reads 1. An access whose data returned
-       before that edge may still end with OKAY.
+       read or write ends with ERROR: its ERROR response starts after the
+       third edge and completes at the fifth. New accesses to core
+       registers get ERROR from that edge. An access with its address
+       phase at the first or second ``hclk`` edge after ``core_rst_n``
+       falls ends with OKAY or ERROR, and a write that ends with OKAY there
+       is discarded. ``STATUS`` bit 0 reads 1 for an address phase from the
+       third ``hclk`` edge after ``core_rst_n`` falls to the fourth after it
+       rises. An access whose data returned before the third edge may still
+       end with OKAY.
    * - ``hresetn`` low
      - Lookups go on. Commands queued or waiting for a slot are discarded.
        A command already in a pipeline is carried out, a commit with the
@@ -578,9 +595,10 @@ The first cycle after a reset:
   rises or later, and gives ERROR before it.
 - ``hresetn`` is high at rising edge ``H1`` of ``hclk``. The address phase
   of a transfer is taken at ``H1``. ``STATUS`` answers with no wait state.
-  An access to a core register is queued no earlier than edge ``H9``, with
-  wait states until then, so that the core domain has seen the end of the
-  AHB reset before the first command arrives.
+  A core register access with its address phase at ``H1`` to ``H8`` waits
+  until edge ``H9``, where a write completes and a read is queued, so that
+  the core domain has seen the end of the AHB reset before the first
+  command arrives.
 
 A read response carries an epoch bit, which every ``hresetn`` toggles. The
 AHB domain drops a response whose epoch differs from its own, so that a

@@ -402,10 +402,9 @@ cumulative antenna ratio of 200. The nets into those inputs route on
 Metal3 to Metal5, so the route meets pin and diode on Metal3 at the
 earliest, where both are already joined. On Metal2 the router had joined
 them to a long run by separate jogs, and the run met the gate alone.
-Sign-off's antenna check reads the routed database, with the SRAMs as
-abstracts, so a second check reads the merged GDS with the SRAMs' own
-layout and counts a diode for a layer only if the net reaches it by that
-layer.
+Sign-off's antenna check, which reads the routed database with the SRAMs
+as their abstracts, is the block's antenna check; no other check of the
+antennas is run.
 
 Main band
 ~~~~~~~~~
