@@ -147,5 +147,22 @@ if ((status == 0)); then
         status=5
     fi
 fi
+# A difference is printed with the compare point at which the designs differ, so that a
+# failing copy can show that the check found the fault it was spoiled with; exit 1 without
+# one listed in the report is taken as a fault of the run.
+if ((status == 1)); then
+    if ! python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+comparison = report["comparison"]
+if report["verdict"] != "NOT-EQUIVALENT" or not comparison["differences"]:
+    sys.exit(1)
+for difference in comparison["differences"]:
+    print("equiv: differs at %s" % difference["golden"])
+if comparison["differences_truncated"]:
+    print("equiv: more differences than listed")' "$work/report.json"; then
+        echo "equiv: exit 1 without a difference listed in $work/report.json" >&2
+        status=5
+    fi
+fi
 echo "equiv: ${setting[netlist]} exit $status after $seconds s, log in $work/check.out"
 exit "$status"
