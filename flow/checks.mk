@@ -31,7 +31,9 @@ rules-report-bad: $(LAYOUT_DIR)/vtu_final.odb scripts/rules_report.tcl $(LAYOUT_
 		echo "rules-report-bad: failed as expected"
 
 # no register in the fan-in of an SRAM's enables, address or data has an asynchronous reset,
-# and a copy with one such register reset from the core reset pin must fail
+# and a copy with one such register reset from the core reset pin must fail on that register
+# alone: the target fails unless the edit names the register it spoiled and the check's FAIL
+# line counts one register and names that one (in braces where Tcl quotes the name)
 .PHONY: sram-reset-check sram-reset-check-bad
 sram-reset-check sram-reset-check-bad: PNR_THREADS = $(LAYOUT_THREADS)
 sram-reset-check sram-reset-check-bad: SHELL := /bin/bash
@@ -47,10 +49,14 @@ sram-reset-check-bad: $(LAYOUT_DIR)/vtu_final.odb scripts/sram_reset_check.tcl t
 	@mkdir -p $(LAYOUT_DIR)/logs
 	CHECK_DB=$(LAYOUT_DIR)/vtu_final.odb CHECK_EDIT=tests/cases/sram_reset_bad/edit.tcl \
 		$(PNR_CMD) scripts/sram_reset_check.tcl < /dev/null > $(LAYOUT_DIR)/logs/sram_reset_check_bad.log 2>&1; \
-		status=$$?; grep -E '^(FAIL|sram_reset_check)' $(LAYOUT_DIR)/logs/sram_reset_check_bad.log; \
+		status=$$?; log=$(LAYOUT_DIR)/logs/sram_reset_check_bad.log; grep -E '^(edit|FAIL|sram_reset_check)' $$log; \
 		if [ $$status -eq 0 ]; then echo "sram-reset-check-bad: the spoiled layout passed"; exit 1; fi; \
-		grep -q '^FAIL sram_reset: 1 registers with an asynchronous reset' $(LAYOUT_DIR)/logs/sram_reset_check_bad.log; \
-		echo "sram-reset-check-bad: failed as expected"
+		spoiled=$$(sed -n 's/^edit: \(.*\) reset from core_rst_n$$/\1/p' $$log); \
+		if [ -z "$$spoiled" ]; then tail -3 $$log; echo "sram-reset-check-bad: the edit spoiled no register"; exit 1; fi; \
+		expected="FAIL sram_reset: 1 registers with an asynchronous reset, such as"; \
+		grep -qxF -e "$$expected $$spoiled" -e "$$expected {$$spoiled}" $$log \
+			|| { tail -3 $$log; echo "sram-reset-check-bad: expected FAIL line missing"; exit 1; }; \
+		echo "sram-reset-check-bad: failed as expected on $$spoiled"
 
 # the ir check's feed points in the sign-off configuration are a copy of those that the
 # power grid stage writes, and a copy with one point moved must fail the comparison

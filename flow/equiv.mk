@@ -33,10 +33,18 @@ equiv: $(LAYOUT_DIR)/vtu_final.v $(RTL_FILES) $(EQUIV_SCRIPT)
 	$(EQUIV_RTL_CMD) work=$(LAYOUT_DIR)/equiv netlist=$< $(EQUIV_ARGS)
 
 # the same check on a copy with two inputs of the gate at hresp swapped, which must end
-# as not equivalent (1) and not as undecided or refused
+# as not equivalent (1), not as undecided or refused, with hresp the one output that differs
+EQUIV_BAD_OUTPUT := hresp
+
 equiv-bad: $(LAYOUT_DIR)/vtu_final_bad.v $(RTL_FILES) $(EQUIV_SCRIPT)
-	@status=0; $(EQUIV_RTL_CMD) work=$(LAYOUT_DIR)/equiv_bad netlist=$< $(EQUIV_ARGS) || status=$$?; \
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@log=$(LAYOUT_DIR)/logs/equiv_bad.log; status=0; \
+		$(EQUIV_RTL_CMD) work=$(LAYOUT_DIR)/equiv_bad netlist=$< $(EQUIV_ARGS) > $$log 2>&1 || status=$$?; \
+		cat $$log; \
 		if [ $$status -ne 1 ]; then echo "equiv-bad: ended with $$status, not 1"; exit 1; fi; \
-		echo "equiv-bad: failed as expected"
+		differs=$$(sed -n 's/^equiv: differs at //p' $$log | paste -sd ' ' -); \
+		if [ "$$differs" != "$(EQUIV_BAD_OUTPUT)" ] || grep -q '^equiv: more differences' $$log; then \
+			echo "equiv-bad: differs at '$$differs', not at $(EQUIV_BAD_OUTPUT) alone"; exit 1; fi; \
+		echo "equiv-bad: failed as expected, differs at $(EQUIV_BAD_OUTPUT) alone"
 
 equiv-ci: equiv equiv-bad

@@ -28,14 +28,12 @@ apply_padding
 
 # capacity
 # Metal2 carries most pin access and Metal3 the rest, so they keep the most in reserve for
-# the detailed router. Over the SRAMs only Metal5 is open and its reserved tracks are
-# obstructions already, so the upper layers get a light cut. Heavier cuts on Metal2 and
-# Metal3 (0.65 and 0.5) put up to 581 tracks over the cut capacity at the mouths of the
-# lane channels. With the SRAM input diodes and a last route from scratch, cuts of 0.3,
-# 0.3 and 0.15 on Metal2 to Metal4 left 6 tracks over at those mouths (run r14), and
-# 0.25, 0.25 and 0.1 left one (run r14b); the detailed router finished both with no
-# violation. With the logic shared by two lane pairs kept out of the channels, the same
-# cuts leave none (run r16).
+# the detailed router: 0.25 of Metal2 and 0.2 of Metal3. Metal3's cut is the lighter of the
+# two because the nets into SRAM inputs are held to Metal3-Metal5 (hold_sram_inputs) and
+# crowd onto Metal3 at the lower edge of the SRAM band, where a cut of 0.25 leaves gcell
+# edges over capacity. Heavier cuts on Metal2 and Metal3 overflow the mouths of the lane
+# channels. Over the SRAMs only Metal5 is open and its reserved tracks are obstructions
+# already, so Metal4 and Metal5 get light cuts of 0.1 and 0.15.
 set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
