@@ -156,13 +156,16 @@ views-check: $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_DB) scripts/check_views.py ru
 # tall, with one pin moved a track, a reserved track blocked, Metal3 left open and one gap
 # between TopMetal1 straps open, and a Liberty view with one input's setup and hold and one
 # output's delay 0.1 ns late and one hold arc dropped. Every section must fail, and name
-# what was spoiled.
+# what was spoiled. The spoiled copies are made afresh in an empty folder, and the target
+# stops if either cannot be made.
 views-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/vtu_$(VIEWS_BAD_CORNER).lib $(VIEWS_DB) \
 		scripts/check_views.py tests/cases/views_bad/spoil.py $(VIEWS_CHECK_DIR)/timing_$(VIEWS_BAD_CORNER).tsv
-	@bad=$(VIEWS_CHECK_DIR)/bad; mkdir -p $$bad; \
-	python3 tests/cases/views_bad/spoil.py lef $(VIEWS_LEF) $$bad/vtu.lef > $$bad/spoiled_lef.txt; \
+	@bad=$(VIEWS_CHECK_DIR)/bad; rm -rf $$bad; mkdir -p $$bad; \
+	python3 tests/cases/views_bad/spoil.py lef $(VIEWS_LEF) $$bad/vtu.lef > $$bad/spoiled_lef.txt \
+		|| { cat $$bad/spoiled_lef.txt; echo "views-check-bad: the abstract could not be spoiled"; exit 1; }; \
 	python3 tests/cases/views_bad/spoil.py liberty $(VIEWS_DIR)/vtu_$(VIEWS_BAD_CORNER).lib $$bad/vtu.lib \
-		> $$bad/spoiled_liberty.txt; \
+		> $$bad/spoiled_liberty.txt \
+		|| { cat $$bad/spoiled_liberty.txt; echo "views-check-bad: the Liberty view could not be spoiled"; exit 1; }; \
 	if python3 scripts/check_views.py lef $$bad/vtu.lef $(LAYOUT_DIR)/vtu_final.def rules/reserved_tracks.tcl \
 		> $$bad/lef.log 2>&1; then cat $$bad/lef.log; echo "views-check-bad: the spoiled abstract passed"; exit 1; fi; \
 	if python3 scripts/check_views.py liberty $$bad/vtu.lib $(VIEWS_CHECK_DIR)/timing_$(VIEWS_BAD_CORNER).tsv \
