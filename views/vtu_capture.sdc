@@ -1,4 +1,4 @@
-# Made by make views from commit 61f7b0e548ef, in mode capture.
+# Made by make views from commit df0ffdae2ece, in mode capture.
 # These are the clocks, case analysis, port budgets and exceptions of constraints/vtu_capture.sdc,
 # as constraints/vtu.sdc sets them in that mode, with each reason given there.
 # The chip sets drivers, loads, derates and clock propagation itself, so those lines are left
