@@ -574,3 +574,45 @@ Whole sign-off runs of r17 and r18:
      - four-state check, bench, floorplan and scan check, rules report, SRAM fan-in reset check, equivalence proof (74 s), scan shift (16 chains), clock report at three corners and the feed point comparison all pass
    * - strict antenna check, r18 (``4c0a24c`` on sign-off run 8's GDS)
      - pass, 0 violations, 5,293 s on one core (``runs/r18_strict_antenna_setup.rst``)
+
+Failing copies
+--------------
+
+A failing copy must fail on the fault it was spoiled with and on nothing
+else. Three were found to pass on other failures, and were mended
+(``0ba7119``, ``df0ffda``). Each was run before and after the mend on a
+layout built from the inputs of ``4f2d35c`` in the main checkout (the same
+layout as r19: the views made from it equal the release views in every line
+but the commit they name).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target and case
+     - Before the mend
+     - After the mend
+   * - ``sram-reset-check-bad``, the committed edit
+     - passes
+     - passes, on ``u_eg.u_tcmd.command_write``
+   * - the same, an edit script that stops with an error
+     - passes ("failed as expected", make exits 0)
+     - fails: the edit spoiled no register
+   * - the same, a second register spoiled as well
+     - (not run; the old recipe took any non-zero exit)
+     - fails: expected FAIL line missing (the check counts 2 registers)
+   * - ``equiv-bad``, the committed edit
+     - passes (exit 1)
+     - passes, differs at ``hresp`` alone (92 s)
+   * - the same, ``hreadyout``'s driver spoiled as well
+     - the check ends with 1, which the old recipe took as a pass
+     - fails: the report stops at ``hresp`` with more differences (101 s)
+   * - ``views-check-bad``, the committed spoil script
+     - passes
+     - passes
+   * - the same, a spoil script that stops before writing
+     - passes on the spoiled files of the run before it
+     - fails: the abstract could not be spoiled
+
+Every other failing copy in the Makefile, ``flow/``, ``scripts/`` and
+``formal/`` was read: each tests its expected lines in a statement whose
+status stops the recipe, and each writes its spoiled copy or log afresh.
