@@ -520,6 +520,16 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 
+   * - CI rehearsal 11
+     - 8a1e25a
+     - .ci/run from a clean clone with an empty home folder, with the mended failing copies (sram-reset-check-bad on u_eg.u_tcmd.command_write, equiv-bad differs at hresp alone, views-check-bad): exit 0, 2,022 s; layout sign-off subset SIGNOFF PARTIAL, 13 passed, setup +0.809 ns, hold +0.062 ns
+     - met (sign-off)
+     - 0.000
+     - met
+     - met (sign-off)
+     - 0
+     - 0
+     - 
 
 Sign-off of r18
 ---------------
