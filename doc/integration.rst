@@ -709,7 +709,8 @@ density (TM2.c) is met by the chip over the whole die.
 
 The Metal5 figures come from the kit's density deck, run on a copy of
 the GDS that holds its Metal5 alone, and from the fill stage's own count
-(``runs/m5_density.rst``). The whole deck has not been run on this GDS.
+(``runs/m5_density.rst``). The kit's whole deck (main, extra and density
+rules) on this GDS gave one marker only, TM2.c.
 Sign-off's density deck on the GDS without Metal5 fill (the whole deck's
 runs on ``c92788c``, ``runs/r19_fill.rst``) met every density rule of
 Activ, GatPoly, Metal1 to Metal4, TopMetal1 and the slits, in every

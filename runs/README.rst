@@ -520,6 +520,16 @@ ideal and wires are estimated from the placement.
      - 0
      - 0
      - 
+   * - whole DRC deck with the Metal5 lines
+     - 4f2d35c (main build)
+     - ``signoff run signoff/vtu_drc_full.toml --only drc``, 6,597 s alone: OPEN, only TM2.c (pending, the chip's layer); every main and extra rule clean, M5.d included (``runs/m5_density.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - CI rehearsal 11
      - 8a1e25a
      - .ci/run from a clean clone with an empty home folder, with the mended failing copies (sram-reset-check-bad on u_eg.u_tcmd.command_write, equiv-bad differs at hresp alone, views-check-bad): exit 0, 2,022 s; layout sign-off subset SIGNOFF PARTIAL, 13 passed, setup +0.809 ns, hold +0.062 ns

@@ -246,13 +246,30 @@ chip's layer. Its density report::
 Sign-off run 16 (``make signoff SIGNOFF_ARGS=--record`` from a clean clone
 of ``eface74``) rebuilt the same GDS and passed drc and lvs with it.
 
-Not run
--------
+The whole deck
+--------------
 
-The kit's extra rules were not run on the new GDS. The whole deck is
 ``signoff run signoff/vtu_drc_full.toml --only drc --out
-build/signoff/drcfull_m5`` after ``make gds``, and takes about 2.8 h.
-Until it has run, the minimum area of Metal5 (M5.d, an extra rule) rests
-on the count above. TopMetal2 density (TM2.c) stays open as the chip's
-layer, and density stays out of ``signoff/vtu.toml`` for that reason,
-since a release run allows nothing open.
+build/signoff/drcfull_m5`` ran the kit's main rules, extra rules and
+density rules on the GDS with the Metal5 lines, built in the main
+checkout from the inputs of ``4f2d35c`` (final DEF ``74ed5f00...``, the
+layout of r19; GDS ``f2945975...``), alone on the machine. Every part ran
+to the end: the front-end and back-end main rules, the wells, the
+density part, and the six extra parts (the extra front-end rules; LU.a;
+LU.d; LU.d1; LU.c and LU.c1; the metal extra rules with M1.c to M5.d and
+the Fil rules). It ended OPEN after 6,597 s with one marker, TM2.c, which
+its pending row keeps open as the chip's layer; every extra rule, the
+Metal5 minimum area (M5.d) among them, gave no marker. The report::
+
+    OPEN  drc          3 of 4 items passed, 6597 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1680.00, 1054.62) in vtu [open: TopMetal2 is the chip's layer and the block draws nothing on it; the chip meets its density over the whole die.]
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+
+with the items ``gds/wires`` (0 shapes of the database missing from the
+GDS), ``gds/cells`` (0 cells differ) and ``deck`` (862 KLayout rules and
+density) passing. Marker databases: 0 items in each of the back, front,
+wells and six extra parts, 1 in the density part (TM2.c).
+
+TopMetal2 density (TM2.c) stays open as the chip's layer, and density
+stays out of ``signoff/vtu.toml`` for that reason, since a release run
+allows nothing open.
